@@ -1,0 +1,162 @@
+Seine-NLC coder interface
+=========================
+
+This is what an integrator and a testbench see of ``nlc_coder``: its ports,
+its registers, the words that leave it, and what each reset does. The coding
+itself is in the specification.
+
+Ports
+-----
+
+================== ===== ====== ============ ======= ================================
+port               dir   width  clock        edge    note
+================== ===== ====== ============ ======= ================================
+``clk_core``       in    1                   west    103 MHz
+``rst_core_n``     in    1      async        west    core and FIFO reset, active low
+``pix_valid``      in    1      clk_core     west
+``pix_data``       in    12     clk_core     west    one sample
+``pix_eol``        in    1      clk_core     west    with the last sample of a line
+``pix_eof``        in    1      clk_core     west    with the last sample of a frame
+``pix_ready``      out   1      clk_core     west    from a flip-flop
+``clk_dl``         in    1                   east    80 MHz
+``rst_dl_n``       in    1      async        east    downlink and FIFO reset, active low
+``dl_valid``       out   1      clk_dl       east    from a flip-flop
+``dl_data``        out   32     clk_dl       east    from flip-flops
+``dl_ready``       in    1      clk_dl       east
+``clk_fabric``     in    1                   south   50 MHz
+``ahb_hresetn``    in    1      clk_fabric   south   bus reset, released on a clock edge
+``ahb_hsel``       in    1      clk_fabric   south
+``ahb_haddr``      in    12     clk_fabric   south
+``ahb_htrans``     in    2      clk_fabric   south
+``ahb_hwrite``     in    1      clk_fabric   south
+``ahb_hsize``      in    3      clk_fabric   south
+``ahb_hwdata``     in    32     clk_fabric   south
+``ahb_hready``     in    1      clk_fabric   south
+``ahb_hreadyout``  out   1      clk_fabric   south
+``ahb_hresp``      out   1      clk_fabric   south
+``ahb_hrdata``     out   32     clk_fabric   south
+``sts_irq``        out   1      clk_fabric   south   level, from a flip-flop
+``scan_en``        in    1      test         south   0 in functional mode
+``scan_mode``      in    1      test         south   0 in functional mode
+``scan_in``        in    8      test         south   one a chain
+``scan_out``       out   8      test         south   one a chain
+================== ===== ====== ============ ======= ================================
+
+Pixel port
+----------
+
+A sample is taken at a ``clk_core`` edge where ``pix_valid`` and
+``pix_ready`` are both high. ``pix_data``, ``pix_eol`` and ``pix_eof`` must
+be steady while ``pix_valid`` is high and ``pix_ready`` low. The source may
+drop ``pix_valid`` at any time. ``pix_ready`` can fall for the following
+reasons:
+
+* the core is in reset, waiting for settings, initializing or idle;
+* a sample for a later band phase is held and waits for its phase (only
+  after the source left a gap);
+* the packer's skid buffer lacks the reserve for a new pixel (only a band-0
+  sample waits for this);
+* the gap work after a line is not finished when the next line's first
+  sample arrives.
+
+With samples offered back to back, and each line's first sample at least
+769 cycles after the previous line's last sample, ``pix_ready`` stays high
+inside a line as long as the codes fit the downlink (see the specification).
+
+Downlink port
+-------------
+
+A word leaves at a ``clk_dl`` edge where ``dl_valid`` and ``dl_ready`` are
+both high. Once ``dl_valid`` is high it stays high, with ``dl_data``
+unchanged, until the word is taken. The words of a line are a header, then
+data words. Their formats are in the specification (Output format).
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[11:0]`` and answers every access with no wait
+state, except an error. Only 32-bit accesses (``ahb_hsize`` = 2) to the word
+addresses below are allowed. Any other access gets the two-cycle ERROR
+response, with ``ahb_hreadyout`` low and ``ahb_hresp`` high in the first
+cycle and both high in the second, and changes nothing. A write to a
+read-only field is ignored with OKAY.
+
+======= ============= ====== ============ ==============================================
+offset  name          access reset        fields
+======= ============= ====== ============ ==============================================
+0x000   ID            RO     0x4E4C4301   block identifier
+0x004   CTRL          RW     0x00000000   [0] ENABLE, [1] APPLY (write 1 to send the
+                                          settings, reads 1 while a transfer is busy)
+0x008   BOUNDS        RW     0x00000420   [2:0] lane 0 NEAR, [6:4] lane 1 NEAR,
+                                          [10:8] lane 2 NEAR
+0x00C   BUDGET        RW     0x00000400   [11:0] line budget in words
+0x010   THRESHOLD     RW     0x00002000   [19:0] buffer threshold in words
+0x014   RESTART       RW     0x00000010   [9:0] lines per restart interval (0: only at
+                                          frame start)
+0x018   STATUS        RW1C   0x00000000   [0] MARKER_ERR, [1] OUTPUT_LOSS,
+                                          [2] APPLIED; [8] RUNNING (RO)
+0x01C   LINE_COUNT    RO     0x00000000   [15:0] lines coded since the core reset,
+                                          [17:16] lane of the last line, [22:20] its NEAR
+0x020   LEVEL         RO     0x00000000   [19:0] virtual buffer V after the last line
+0x024   IRQ_ENABLE    RW     0x00000000   [2:0] enables for STATUS[2:0]
+======= ============= ====== ============ ==============================================
+
+Unused bits read as 0. ``sts_irq`` is high while any STATUS bit of [2:0] is
+set with its enable.
+
+APPLY copies ENABLE, BOUNDS, BUDGET, THRESHOLD and RESTART into the shadow
+set and starts a transfer to the core. A write of APPLY while a transfer is
+busy is ignored. The transfer ends when the core has taken the set, which
+sets APPLIED. After a core reset the core asks for the set again, and the
+registers send the last applied set on their own (if there was one), which
+sets APPLIED again. The core uses the set from the next frame-start initialization
+on. RUNNING is 1 while the core has an enabled set and is out of reset, as of
+the last status transfer. LINE_COUNT and LEVEL are refreshed after every line
+end.
+
+Where requests meet
+-------------------
+
+============================================== =====================================================
+case                                           outcome
+============================================== =====================================================
+AHB write to a setting in mid-frame            the register changes at once, the core sees it only
+                                               after APPLY and the next frame start
+APPLY while a transfer is busy                 ignored, CTRL.APPLY still reads 1
+two APPLYs before a frame start                the last completed transfer is used
+software write of 1 to a STATUS bit in the     the bit is cleared, then set again by the new event
+cycle an event arrives                         (the event wins)
+FIFO full at a line end                        the flush words wait in the skid buffer, which always
+                                               has room for them
+next line's first sample before the gap work   ``pix_ready`` is low until the work ends, nothing is
+is done                                        lost
+marker error                                   see the specification (Line and frame control)
+``dl_ready`` low for a long time               the FIFO and the skid buffer fill, ``pix_ready`` falls
+                                               before a pixel, no word is lost
+============================================== =====================================================
+
+Resets
+------
+
+=============== ============================================== ====================================================
+reset           what it resets                                 what the ports show
+=============== ============================================== ====================================================
+``rst_core_n``  the core, the core side of the register        ``pix_ready`` low from the reset until the core
+                crossings, and both sides of the FIFO          has a transfer with ENABLE = 1, then SYNC (the
+                                                               frame in progress is discarded). ``dl_valid`` falls
+                                                               at once (the FIFO is emptied). The registers send
+                                                               the last applied set again without a new APPLY.
+``rst_dl_n``    the downlink side and both sides of the FIFO   ``dl_valid`` low until the read side leaves reset.
+                                                               The core keeps coding, the packer drops words up to
+                                                               the next restart line, whose header has the loss
+                                                               bit, and OUTPUT_LOSS is set.
+``ahb_hresetn`` the registers and the fabric side of the       ``ahb_hreadyout`` high and ``ahb_hresp`` low in
+                crossings                                      reset, the first transfer after the rising edge is
+                                                               taken. The core keeps its captured settings and its
+                                                               last received set, ``sts_irq`` is low.
+=============== ============================================== ====================================================
+
+After ``rst_core_n`` rises, the first cycle's sample is not taken (``pix_ready``
+is low). After ``rst_dl_n`` rises, ``dl_valid`` stays low for at least the
+three ``clk_dl`` cycles of the pointer synchronizers. An AHB write in the first
+``clk_fabric`` cycle after ``ahb_hresetn`` rises is taken and reads back.

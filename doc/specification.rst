@@ -1,0 +1,521 @@
+Seine-NLC coder specification
+=============================
+
+Seine-NLC is the near-lossless image coder of one focal-plane tap in the
+remote-sensing downlink processor. It takes one 12-bit sample per core cycle,
+four spectral bands interleaved, and codes every sample with JPEG-LS in
+several candidate lanes at once, each at its own near-lossless bound. Before
+each line a rate controller picks the lane whose code is sent. The packer puts
+that lane's codes into 32-bit words behind a line header, and a two-port FIFO
+carries the words into the downlink clock. At each line end the chosen lane's
+context state and reconstructed line become the starting state of every lane,
+so a decoder that only sees the chosen lane stays in step with all of them.
+
+The block is one flat level, ``nlc_coder``, closed on IHP SG13G2 at 103 MHz
+with Metal1 to TopMetal1. The same RTL is synthesized for sky130 as a
+reference and never placed there. The coding algorithm is the JPEG-LS
+regular and run mode with near-lossless quantization, as outlined in "A Low
+Complexity Image Compression Solution for Onboard Space Applications",
+section 2, which also motivates the restart intervals (section 3.1). The
+regular and run-mode steps of "FPGA Implementation of JPEG-LS Remote Sensing
+Image Coding Algorithm" (section "Realization Principle") agree with ours,
+but its state machines are not our architecture.
+
+The top parameter ``LANES`` sets the number of lanes (2 or 3). The value in
+use is 3 (see the sizing record in runs/).
+
+Clocks, resets and modes
+------------------------
+
+=============== ============================ ==========================================
+clock port      frequency                    logic
+=============== ============================ ==========================================
+``clk_core``    103 MHz (period 9.708 ns)    pixel port, lanes, line buffer, commit,
+                                             rate control, packer, FIFO write side
+``clk_fabric``  50 MHz (20 ns)               AHB-Lite slave, registers, interrupt
+``clk_dl``      80 MHz (12.5 ns)             FIFO read side, downlink port
+=============== ============================ ==========================================
+
+The three clocks are mutually asynchronous. Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps, with 5% OCV derates early and late on
+cells and nets. Setup is closed at slow_1p08V_125C and hold at both
+slow_1p08V_125C and fast_1p32V_m40C.
+
+``rst_core_n`` and ``rst_dl_n`` are active low. They assert asynchronously
+and are released through a two-flop reset synchronizer in their own domain.
+``ahb_hresetn`` is the AHB-Lite bus reset. The bus releases it on a
+``clk_fabric`` edge, so it is timed as an AHB input (10 ns input delay) and
+drives the asynchronous reset of the fabric flip-flops without a
+synchronizer. The slave leaves reset on the same edge as its master.
+
+In scan mode (``scan_mode`` = 1) every reset synchronizer passes its raw
+reset input through, so that the tester controls the resets.
+
+There are two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
+In ``shift`` both are 1 and all three clock ports carry a 25 MHz test clock.
+Every flip-flop is a scan flip-flop, stitched after placement into eight
+chains, each inside one clock domain, so no lockup latch is needed. Clock
+gates are the kit's scan clock gate behind ``nlc_clock_gate``, with the test
+enable on ``scan_en``.
+
+Data format
+-----------
+
+A line holds 512 pixels of four bands, 2,048 samples. Samples arrive as band 0,
+1, 2 and 3 of pixel 0, then of pixel 1, and so on. ``pix_eol`` is asserted
+with the last sample of a line (band 3 of pixel 511) and ``pix_eof`` with
+the last sample of a frame, together with ``pix_eol``. A frame holds any
+number of lines.
+
+Each band is coded as its own JPEG-LS plane. A band's neighbours, context
+statistics and run state come only from the same band, so the four bands
+never share coding state. Every band of every lane uses:
+
+============ ============================================== =========
+name         value                                          note
+============ ============================================== =========
+MAXVAL       4095
+NEAR         the lane's bound, 0 to 7                       register
+RANGE        (MAXVAL + 2 NEAR) / (2 NEAR + 1) + 1            integer division
+qbpp         ceil(log2(RANGE))                              12, 11, 10, 10, 9, 9, 9, 9 for NEAR 0 to 7
+LIMIT        48                                             2 (bpp + max(8, bpp)) with bpp 12
+RESET        64
+T1           18 + 3 NEAR                                    default thresholds for MAXVAL 4095
+T2           83 + 5 NEAR
+T3           308 + 7 NEAR
+A init       max(2, (RANGE + 32) / 64)                       64 at NEAR 0, 4 at NEAR 7
+============ ============================================== =========
+
+T1, T2 and T3 never need the clamps of the standard's default-threshold
+rule, because 18 + 3 NEAR exceeds NEAR + 1 and T3 stays below MAXVAL for
+every NEAR from 0 to 7.
+
+Neighbours
+~~~~~~~~~~
+
+For the sample x of band k at pixel p of line L, with R the reconstructed
+values of the coded lane:
+
+* b = R(L-1, p), d = R(L-1, p+1), c = R(L-1, p-1), a = R(L, p-1);
+* at p = 0: a = b, and c = R(L-2, 0), the value that b had at pixel 0 of
+  the line before;
+* at p = 511: d = b;
+* on the first line of a restart interval (a frame start is always one), the
+  previous line reads as zeros, and so does R(L-2, 0) for the next line.
+
+Regular mode
+~~~~~~~~~~~~
+
+1. Gradients D1 = d - b, D2 = b - c, D3 = c - a. Each is quantized to
+   -4 to 4: -4 if D <= -T3, -3 if D <= -T2, -2 if D <= -T1, -1 if D < -NEAR,
+   0 if D <= NEAR, 1 if D < T1, 2 if D < T2, 3 if D < T3, else 4.
+2. If Q1 = Q2 = Q3 = 0 the sample is coded in run mode (below).
+3. If the first non-zero of (Q1, Q2, Q3) is negative, all three are negated
+   and SIGN = -1, else SIGN = +1. The context is Q = 81 Q1 + 9 Q2 + Q3,
+   which lies in 1 to 364.
+4. Median predictor: Px = min(a, b) if c >= max(a, b); max(a, b) if
+   c <= min(a, b); else a + b - c.
+5. Bias correction: Px = Px + SIGN * C[Q], clamped to 0 to MAXVAL.
+6. Errval = SIGN * (x - Px).
+7. Quantization: Errval = (NEAR + Errval) / (2 NEAR + 1) if Errval > 0, else
+   -((NEAR - Errval) / (2 NEAR + 1)), with integer division.
+8. Reconstruction: Rx = Px + SIGN * Errval * (2 NEAR + 1), clamped to 0 to
+   MAXVAL. Rx is the next sample's a.
+9. Modulo reduction: if Errval < 0, Errval += RANGE; then if
+   Errval >= (RANGE + 1) / 2, Errval -= RANGE.
+10. k is the least k >= 0 with (N[Q] << k) >= A[Q].
+11. Mapping: if NEAR = 0, k = 0 and 2 B[Q] <= -N[Q], MErrval = 2 Errval + 1
+    for Errval >= 0 and -2 (Errval + 1) otherwise. Else MErrval = 2 Errval
+    for Errval >= 0 and -2 Errval - 1 otherwise.
+12. Code MErrval with the limited-length Golomb code of limit LIMIT (below).
+13. Update, with the reduced Errval of step 9: B += Errval (2 NEAR + 1);
+    A += abs(Errval); if N = RESET then A >>= 1, B = B >> 1 (arithmetic,
+    rounding toward minus infinity for B < 0 as the standard writes it,
+    -((1 - B) >> 1)), N >>= 1; then N += 1.
+14. Bias update: if B <= -N then B += N, C -= 1 unless C = -128, and B = -N + 1
+    if still B <= -N. Else if B > 0 then B -= N, C += 1 unless C = 127, and
+    B = 0 if still B > 0.
+
+The modulo reduction comes before the update. An update that used the
+unreduced error would give another k at the context's next use and the
+stream would no longer decode.
+
+Limited-length Golomb code of MErrval with parameter k and limit lim: if
+(MErrval >> k) < lim - qbpp - 1, the code is MErrval >> k zeros, a one, and
+the k low bits of MErrval. Otherwise it is lim - qbpp - 1 zeros, a one, and
+MErrval - 1 in qbpp bits. An escape code is exactly lim bits long.
+
+Run mode
+~~~~~~~~
+
+Each band of each lane keeps its own run state: RUNindex (0 to 31), the run
+value, the count in the current segment and a flag that the band is inside
+a run. The run table J[0..31] is 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3,
+3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 9, 10, 11, 12, 13, 14, 15.
+
+* A run starts at a sample whose Q1, Q2, Q3 are all 0. The run value is a.
+* Inside a run, the next sample of the band is tested without gradients.
+  If abs(x - run value) <= NEAR the sample matches: Rx = run value and the
+  segment count rises by one. When the count reaches 2^J[RUNindex] a one is
+  sent, the count returns to 0 and RUNindex rises by one (to at most 31).
+* A matching sample at p = 511 ends the run. If its segment count is above
+  0 after the step above, one more one is sent. RUNindex stays as it is.
+* A sample that does not match interrupts the run: a zero is sent, then the
+  segment count in J[RUNindex] bits, then the sample is coded as a run
+  interruption sample with lim = LIMIT - J[RUNindex] - 1, and RUNindex
+  falls by one (to at least 0) after that.
+
+The one or two codes of one sample are sent together, as that sample's code,
+so no sample carries more than LIMIT bits and a sample that only continues a
+run may carry none.
+
+Run interruption sample, with Ra = a (the run value) and Rb = b:
+
+1. RItype = 1 if abs(Ra - Rb) <= NEAR, else 0. Px = Ra if RItype = 1, else Rb.
+2. Errval = x - Px. If RItype = 0 and Ra > Rb, Errval = -Errval and SIGN = -1,
+   else SIGN = +1.
+3. Quantization and reconstruction as in regular steps 7 and 8 (no bias
+   correction).
+4. Modulo reduction as in step 9.
+5. Context Q = 365 + RItype. TEMP = A[Q] + (N[Q] >> 1) if RItype = 1, else
+   A[Q]. k is the least k with (N[Q] << k) >= TEMP.
+6. map = 1 if k = 0, Errval > 0 and 2 Nn[Q] < N[Q]; or Errval < 0 and
+   2 Nn[Q] >= N[Q]; or Errval < 0 and k != 0. Else map = 0.
+   EMErrval = 2 abs(Errval) - RItype - map.
+7. Code EMErrval with lim = LIMIT - J[RUNindex] - 1.
+8. Update: if Errval < 0, Nn[Q] += 1. A[Q] += (EMErrval + 1 - RItype) >> 1.
+   If N[Q] = RESET, A, N and Nn are halved. Then N[Q] += 1.
+
+Context entry
+~~~~~~~~~~~~~
+
+An entry is 40 bits. The widths follow from the update rules.
+
+===== ====== ======= ==================================================
+field bits   range   derivation
+===== ====== ======= ==================================================
+A     17:0   0 to    at most 64 updates of at most 2,048 each before the
+             131,136 halving, on top of an initial 64: 64 + 64 x 2,048
+B     24:18  -63..0  the bias update keeps B in (-N, 0] with N <= 64
+C     32:25  -128..127 the standard's MIN_C and MAX_C
+N     39:33  1..64   halved at RESET = 64
+===== ====== ======= ==================================================
+
+Entries 365 and 366 keep Nn (0 to 64) in the B field, seven bits unsigned,
+and their C field is 0. Initialization writes A = A init, B = 0, C = 0,
+N = 1 (Nn = 0) at every used address of a lane, with that lane's NEAR.
+Bits 63:40 of a bank word are written as 0.
+
+Line and frame control
+----------------------
+
+The core counts samples. A line ends after its 2,048th sample, whatever the
+markers say, and the markers are checked against the count. A marker error is
+``pix_eol`` or ``pix_eof`` on any other sample, ``pix_eol`` missing on the
+2,048th, or ``pix_eof`` without ``pix_eol``. A marker error sets the sticky
+status bit MARKER_ERR. The line in which it was seen is still coded to its
+2,048th sample. After that line the core enters resynchronization: it
+accepts and discards samples up to and including the next ``pix_eof``, and
+the sample after that starts a new frame.
+
+Line n of a frame (n from 0) starts a restart interval if n = 0, or if the
+restart interval R is not 0 and n mod R = 0. The previous line then reads as
+zeros, every context of every lane is initialized with that lane's NEAR,
+and every band's RUNindex is set to 0.
+
+The core's states are:
+
+============ =========== ================================================
+state        pix_ready   what happens
+============ =========== ================================================
+WAIT         0           after a core reset, until a settings transfer
+                         with ENABLE = 1 has arrived
+INIT         0           initialization of all context banks with the
+                         captured settings (738 cycles)
+SYNC         1           samples are accepted and discarded up to and
+                         including the next ``pix_eof``
+GAP          0 or 1      between lines: line-end commit, or the
+                         initialization for a restart line, and the
+                         previous-line prefetch
+CODE         1           a line is being coded (subject to back-pressure)
+IDLE         0           a frame ended with ENABLE = 0 captured
+============ =========== ================================================
+
+After a core reset the core waits in WAIT, initializes, and then discards
+samples in SYNC through the next ``pix_eof``, so the frame in progress at
+the reset, or the first frame after it, is never coded. This is because the
+core cannot tell from a sample in mid-line where in a line it is, since
+markers sit only on last samples.
+
+Settings are captured from the last completed settings transfer when an
+initialization for a frame start begins, and only then. A restart line
+within a frame uses the frame's settings. If the captured ENABLE is 0, the
+core enters IDLE after that frame's last line, and leaves it by INIT when a
+transfer with ENABLE = 1 arrives. It then codes the next sample as the start
+of a frame.
+
+Line end and commit
+-------------------
+
+The lane chosen for a line is known at that line's start. When the line's
+last sample has passed through the lanes, one of two things happens in the
+gap before the next line:
+
+* if the next line continues the restart interval, the commit copies the
+  chosen lane's two context banks into the other lanes' banks, one word a
+  cycle, all banks in parallel, over the 734 used addresses (band bit 0 and
+  1, contexts 0 to 366). The chosen lane's RUNindex of each band is copied to
+  the other lanes in one cycle;
+* if the next line starts a restart interval, every bank is initialized
+  instead.
+
+The chosen lane's line region becomes the previous line (see line buffer).
+The first three previous-line words of the next line are read during the gap.
+
+Cycle count of the gap, from the cycle in which the line's last sample is
+accepted (cycle 2,047 of a line without stalls):
+
+============================================= ========== =========
+step                                          cycles     ends at
+============================================= ========== =========
+last sample through stage 3 and its write     5          +5
+commit or initialization start                1          +6
+copy or write of 734 words, with the read     736        +742
+latency of two cycles
+previous-line prefetch (parallel with copy)   (12)
+next line's first band-0 sample may enter     1          +743
+============================================= ========== =========
+
+The next line may start 769 cycles after the last sample (cycle 2,816), so
+26 cycles are left. If a sample comes earlier, ``pix_ready`` stays low until
+the gap work is done.
+
+Rate control
+------------
+
+The virtual buffer V counts 32-bit words. S_k is lane k's size of the line
+that just ended: one header word plus, for each band, its code bits divided by
+30 and rounded up. At each line end, with s the chosen lane:
+
+    V = max(0, V + S_s - BUDGET), saturating at 2^20 - 1.
+
+Before the next line the controller takes the lane with the smallest bound
+among those for which V + S_k - BUDGET < THRESHOLD (compared signed), and if
+there is none the lane with the largest bound. Equal bounds go to the lower
+lane number. The first line of a frame takes the lane with the smallest bound,
+and V is cleared at each frame start.
+
+Output format
+-------------
+
+Every line starts with a header word. The codes of each band are then packed
+into words of their own, because the per-band run state means that a band's
+code can only be parsed by that band's decoder. A data word carries its band
+in bits 31:30 and 30 code bits in bits 29:0, the first code bit in bit 29.
+Whenever a band's 30 bits are full the word is sent, so words of different
+bands interleave in the order in which they fill. After the line's last sample
+each band's partial word, if it holds at least one bit, is sent with zeros
+below its bits, in band order 0 to 3.
+
+Header word:
+
+====== ============================================================
+bits   field
+====== ============================================================
+31:24  sync pattern 0xD5
+23     frame start
+22     restart (the line starts a restart interval)
+21:19  NEAR of the chosen lane
+18:17  chosen lane
+16     loss: output was dropped before this line (see output FIFO)
+15:0   line number within the frame, from 0
+====== ============================================================
+
+A decoder reads the header, then decodes the line's samples in order, taking
+for each band the next word that carries that band whenever it needs more
+bits. Every word of a line carries at least one code bit, so the word after
+the line's last consumed word is the next header.
+
+Worst case: a sample's code is at most 48 bits, so a band's line is at most
+512 x 48 = 24,576 bits, or 820 words, and a line is at most 1 + 4 x 820 =
+3,281 words.
+
+Packer and back-pressure
+------------------------
+
+The packer keeps a 30-bit accumulator for each band and writes finished words
+into a skid buffer of 64 words, which drains into the output FIFO at one word
+a cycle while the FIFO is not full. One sample can finish two words (29
+waiting bits plus 48 new ones), so the skid buffer can fill faster than it
+drains.
+
+The core admits a new pixel (its band-0 sample) only while the packer's
+``admit`` is high. ``admit`` is high when the skid buffer has at least 41
+free words. This reserve covers every sample that can still reach the
+packer after ``admit`` falls: at most 20 samples in flight including the
+pixel being admitted, whose codes fill at most (20 x 48 + 4 x 29) / 30,
+rounded up, 36 words, plus a line's four flush words and the next header.
+Because of this no word is ever lost to back-pressure, at any downlink rate.
+
+Throughput is one sample per cycle while the skid buffer stays below 23
+words, which holds whenever the FIFO is not full and the codes of every
+stretch of samples average at most 30 bits per sample; at 32 bits of word
+per 30 bits of code, with the header, the FIFO sees at most 2,187 words in
+a 2,816-cycle line period at 80 MHz downlink, so a line of more than about
+2,180 words backs up into the FIFO.
+
+Output FIFO and downlink port
+-----------------------------
+
+The FIFO is the 1024x32 two-port macro, written with ``clk_core`` and read
+with ``clk_dl``. The pointers are 11-bit binary counters that cross in Gray
+code through two-flop synchronizers. Read data is registered behind the
+macro and passes a two-word output stage to ``dl_data``, so ``dl_valid`` and
+``dl_data`` come from flip-flops and ``dl_ready`` only loads flip-flops.
+
+A reset of either side (``rst_core_n`` or ``rst_dl_n``) resets both sides of
+the FIFO, each through its own synchronizer, so the FIFO is empty afterwards.
+While the write side is in reset, and after it up to the next line that
+starts a restart interval, the packer drops every word, and the event sets
+the sticky status bit OUTPUT_LOSS. The header of that restart line has its
+loss bit set. ``dl_valid`` stays low while the read side is in reset.
+
+Register interface and crossings
+--------------------------------
+
+The AHB-Lite slave and its registers are specified in doc/interface.rst.
+Settings reach the core by a four-phase handshake: a write of CTRL.APPLY
+copies the setting registers into a shadow set, which stays unchanged until
+the core has acknowledged it. The core keeps the last received set and
+captures it at each frame-start initialization. Status comes back by the
+same handshake after each line end and after each error event.
+
+Units
+-----
+
+================== ======== =====================================================
+unit               count    job
+================== ======== =====================================================
+``nlc_input``      1        pixel port, band phase, line and frame tracking,
+                            marker checks, core state, back-pressure
+``nlc_linebuf``    1        line banks, region map, previous-line prefetch,
+                            neighbour broadcast
+``nlc_lane``       LANES    gradients, context index, run mode, prediction,
+                            bias correction, quantization, reconstruction,
+                            context update, Golomb and run-length code, size
+``nlc_commit``     1        line-end context copy and context initialization
+``nlc_rate``       1        virtual buffer and lane choice
+``nlc_packer``     1        line header, per-band packing, skid buffer
+``nlc_outfifo``    1        two-port FIFO macro, Gray pointers, downlink port
+``nlc_regs``       1        AHB-Lite slave, registers, crossings to the core
+wrappers                    ``nlc_sram_sp1024x64``, ``nlc_sram_tp1024x32``,
+                            ``nlc_clock_gate`` (one body for each kit),
+                            ``nlc_sync``, ``nlc_reset_sync`` (one body)
+================== ======== =====================================================
+
+The four-cycle loop
+-------------------
+
+The core runs a fixed four-cycle frame in which the phase (the clock edge
+count mod 4) is the band. A sample of band k enters the lanes only in phase
+k, and a missing sample leaves a bubble in its slot, so every memory access
+keeps its slot whatever the input does. The reconstructed sample of band k
+is the a of the next sample of band k four cycles later, and that loop passes
+through the context bank:
+
+====== ======= =========================================================
+stage  cycle   work
+====== ======= =========================================================
+N      < t     b, c, d from the line buffer, D1, D2 and their quantized
+               values
+0      t       D3, Q3, context index and SIGN, run test, predictor,
+               context-bank address to the macro pins
+1      t+1     bank read, data registered at the edge that ends t+1
+2      t+2     bias correction, clamp, error, quantization, k
+3      t+3     reconstruction (registered as a at t+4), modulo reduction,
+               update of A, B, C, N, driven to the macro pins for the
+               write at the edge t+4
+4-6    t+4..   mapping, Golomb and run code, code length, line size
+====== ======= =========================================================
+
+No register can be added to the loop. The macro takes up to 7.5 ns from
+clock to data at the slow corner, so only wire lies between a bank's output
+and its register.
+
+Each lane has two context banks. Bank E holds bands 0 and 2, bank O bands 1
+and 3, at address {band bit 1, context 0 to 366} (the band bit is 0 for
+bands 0 and 1, 1 for bands 2 and 3). While a line is coded each bank makes at
+most one access a cycle:
+
+=============== ============= =============
+edge mod 4      bank E        bank O
+=============== ============= =============
+0               write band 0  read band 3
+1               read band 0   write band 1
+2               write band 2  read band 1
+3               read band 2   write band 3
+=============== ============= =============
+
+A band's update is written one edge before that band's next read, so a
+context used twice in a row is read back fresh without forwarding.
+
+Line buffer
+-----------
+
+The two line banks form four regions of 512 words (R0 and R1 in bank A at
+addresses 0 to 511 and 512 to 1023, R2 and R3 in bank B). A word holds one
+pixel's four reconstructed bands, band k in bits 12k+11:12k, bits 63:48
+zero. One region is the previous line and each lane owns one of the others.
+Region r is accessed only in phase r, so a bank never sees two accesses in
+one cycle. After a core reset lane k owns region k and region 3 is the
+previous line. At each line end the chosen lane's region becomes the previous
+line and the old previous region passes to that lane, a pointer swap and not
+a copy. Lanes write each pixel's word once its four bands are reconstructed.
+The previous line is read two pixels ahead of the pixel being coded.
+
+Unit boundaries
+---------------
+
+Signals between the core units (input, line buffer, lanes, commit, rate) are
+internal to those units. The packer, the FIFO, the registers and the wrappers
+meet the core with these signals, all on ``clk_core`` unless named otherwise.
+
+Core to packer: ``line_start`` (a pulse, one cycle or more before the
+line's first code) with ``line_number[15:0]``, ``frame_start``,
+``restart``, ``near[2:0]`` and ``lane[1:0]``; ``code_valid`` with
+``code_band[1:0]``, ``code_length[5:0]`` (0 to 48) and ``code_bits[47:0]``
+(right-aligned, bit ``code_length``-1 sent first), one sample's code a
+cycle in sample order; ``line_end``, a pulse one cycle or more after the
+line's last code. The next ``line_start`` comes eight cycles or more after
+``line_end``. Packer to core: ``admit``, registered.
+
+Packer to FIFO: ``fifo_write`` and ``fifo_data[31:0]``, with ``fifo_full``
+and ``fifo_flush`` (the write side is in reset) back.
+
+Registers to core (core side of the crossing): ``settings_valid``, a pulse
+when a new set has been taken, and the held set ``set_enable``,
+``set_bounds[8:0]`` (lane k in bits 3k+2:3k), ``set_budget[11:0]``,
+``set_threshold[19:0]``, ``set_restart[9:0]``. Core to registers:
+``status_update`` (a pulse after each line end) with ``status_line_count[15:0]``,
+``status_lane[1:0]``, ``status_near[2:0]``, ``status_level[19:0]`` and
+``status_running``, and the event pulses ``event_marker`` and ``event_loss``.
+
+Wrappers:
+
+======================= ==============================================================
+wrapper                 ports
+======================= ==============================================================
+nlc_sram_sp1024x64      ``clk``, ``enable``, ``write``, ``address[9:0]``,
+                        ``write_data[63:0]``, ``read_data[63:0]``. A read when
+                        ``enable`` and not ``write``. ``read_data`` is valid after
+                        the clock edge that took the read and holds until the next
+                        read. Whole words only.
+nlc_sram_tp1024x32      ``write_clk``, ``write``, ``write_address[9:0]``,
+                        ``write_data[31:0]``, ``read_clk``, ``read``,
+                        ``read_address[9:0]``, ``read_data[31:0]``
+nlc_clock_gate          ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+nlc_sync                ``clk``, ``reset_n``, ``d``, ``q``: two flip-flops
+nlc_reset_sync          ``clk``, ``reset_in_n``, ``scan_mode``, ``reset_out_n``:
+                        asserts at once, releases after two edges, passes
+                        ``reset_in_n`` in scan mode
+======================= ==============================================================
