@@ -81,8 +81,8 @@ qbpp         ceil(log2(RANGE))                              12, 11, 10, 10, 9, 9
 LIMIT        48                                             2 (bpp + max(8, bpp)) with bpp 12
 RESET        64
 T1           18 + 3 NEAR                                    default thresholds for MAXVAL 4095
-T2           83 + 5 NEAR
-T3           308 + 7 NEAR
+T2           67 + 5 NEAR
+T3           276 + 7 NEAR
 A init       max(2, (RANGE + 32) / 64)                       64 at NEAR 0, 4 at NEAR 7
 ============ ============================================== =========
 
