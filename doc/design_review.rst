@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second set of cases was worked through it later. Each finding below was
+shown with a failing case. The plan and the specification were corrected
+for each, and every finding is covered by a test or a run. Bench runs are
+named by their plusargs (see tb/nlc_coder_tb.sv).
+
+================================================ ======== ================================================ ==========================================
+failing case                                     severity fix                                              covered by
+================================================ ======== ================================================ ==========================================
+R1. A frame-start marker on the first sample     serious  Markers sit on the last sample (``pix_eol``,     bench ``test=workload`` (two frame
+arrives when the gap is spent, so initializing            ``pix_eof``), so the gap after a frame's last    boundaries and a restart, line_cycles
+734 words per bank stalls the input for about             line runs the initialization. After a core       <= 2,816, stall_cycles 0) and
+736 cycles, or the first line is coded on the             reset the banks are initialized before           ``test=markers``
+old frame's contexts.                                     ``pix_ready`` first rises.
+R2. The context update used the error before     serious  Modulo reduction is in the loop, ahead of the    bench ``test=wrap`` at bounds 0 and 7,
+modulo reduction: NEAR 0, prediction 100,                 update (stage 3).                                the model's round-trip tests
+sample 4000 adds 3,900 to A instead of 196, so
+k is 11 instead of 8 at the next use.
+R3. With the downlink always ready and a line    serious  ``pix_ready`` falls before a pixel unless the    bench ``test=entropy`` (downlink
+averaging 34 bits a sample, the packer falls              skid buffer has room for every code still in     throttled, and always ready)
+129 words behind while the FIFO is nearly                 flight. A line's code is guaranteed
+empty, and a short skid buffer overflows.                 throughput only up to the stated rate.
+R4. With the previous line in region R3, word 2  moderate The previous line is read two pixels ahead,     bench ``test=workload`` (the previous
+for pixel 1 arrives one cycle late.                       and three words are prefetched in the gap.       line visits all four regions)
+R5. An AHB write in the first cycle after the    moderate The fabric domain uses ``ahb_hresetn`` as its    bench ``test=resets``
+fabric reset is lost behind a reset                       reset, timed as an AHB input, with no
+synchronizer and answered OKAY.                           synchronizer.
+R6. An ERROR with no wait state leaves the       moderate ERROR takes two cycles with ``ahb_hreadyout``    AHB-Lite assertions in every bench run,
+master no cycle to cancel the next transfer.              low in the first.                                bench ``test=ahb`` (error, then write)
+R7. Fixed channel heights do not fit the         moderate The channels take what the frozen outline        the floorplan check in CI
+outline with two lanes (107 um short).                    leaves after the macro rows.
+S1. Per-band runs in one interleaved bit         serious  Each band's codes go into words of their own,    the decoder round trip in the model tests;
+stream cannot be parsed: after band 0's run               tagged with the band in bits 31:30, so each      bench ``test=workload`` bit-exact against
+bits are withheld, band 1's code that begins              band is parsed alone.                            the model
+with 00 reads as band 0's interruption.
+S2. Admission looked only at FIFO space: with    serious  ``admit`` needs 41 free skid words (every        bench ``test=entropy`` with the downlink
+an empty FIFO and 48-bit escapes after a flat             sample in flight at 48 bits, the flush and the   always ready
+area, the 64-word skid buffer overflows after             header). The FIFO rule was dropped.
+about 32 samples while the FIFO is far from
+full.
+S3. Settings applied after the reset-time        serious  Settings are taken only when a frame-start       bench ``test=resets`` (a new bound applied
+initialization: a lane codes at bound 7 on                initialization begins. After a core reset the    during resynchronization, then a frame
+contexts initialized for bound 0, and a core              registers resend the last applied set, and the   coded bit-exact)
+reset loses the captured settings.                        core starts only with ENABLE set.
+S4. After a core reset in mid-line the waiting   moderate After a core reset the core discards samples     bench ``test=resets``
+sample is coded as pixel 0 of a new frame, and            through the next ``pix_eof``, then initializes
+every later sample lands in the wrong band.               and codes the next frame.
+================================================ ======== ================================================ ==========================================
+
+Noted, not a fault yet: the ``clk_core`` trunk to the far lane bank is about
+3.7 mm and estimates near 2.4 ns of insertion against the 2.7 ns cap. The
+tree is planned rather than left to stock settings, and the insertion script
+reports it from the first tree built.

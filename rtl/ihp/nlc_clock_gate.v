@@ -1,0 +1,17 @@
+// Scan clock gate, IHP SG13G2 cell
+
+module nlc_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    sg13g2_slgcp_1 gate_cell (
+        .GATE (enable),
+        .SCE  (test_enable),
+        .CLK  (clk),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,784 @@
+#!/usr/bin/env python3
+"""Writes the vector files tests/cases/<run>.hex of nlc_coder_tb from the reference model.
+
+Each file holds, as $readmemh words: a header, the settings sets that the
+bench programs over AHB-Lite, the events it applies at given samples
+(resets, APPLY, status checks), the line table, the pixel stream with its
+markers and idle cycles, and the expected downlink words.
+
+    tests/gen_cases.py                  write every file
+    tests/gen_cases.py --explain RUN N  show the line, band and pixel behind word N
+"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import nlc_model as model  # noqa: E402
+import nlc_decoder as decoder  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+LINE = model.LINE_SAMPLES
+GAP = 768
+MAGIC = 0x4E4C4356
+END_MARK = 0xB1B3BCA9
+HEADER_WORDS = 16
+
+# event types, as in the bench
+EVENT_APPLY = 1
+EVENT_CORE_RESET = 2
+EVENT_DL_RESET = 3
+EVENT_AHB_RESET = 4
+EVENT_STATUS = 5
+EVENT_IDLE = 6
+
+# header flags
+FLAG_STALLS_ALLOWED = 1
+FLAG_DL_THROTTLE = 2
+FLAG_DL_RANDOM = 4
+FLAG_REGISTER_TEST = 8
+FLAG_THROUGHPUT = 16
+
+STATUS_MARKER_ERR = 1
+STATUS_OUTPUT_LOSS = 2
+STATUS_APPLIED = 4
+STATUS_RUNNING = 0x100
+STATUS_ALL = 0x107
+
+
+def clamp(value):
+    return min(model.MAXVAL, max(0, value))
+
+
+# Line contents
+
+def textured_line(rng, base, amplitude, wave=300, period=97.0):
+    """Four bands of a smooth ramp with noise of the given amplitude."""
+    bands = []
+    for band in range(4):
+        phase = rng.uniform(0, 2 * math.pi)
+        values = []
+        for p in range(model.PIXELS):
+            smooth = base[band] + wave * math.sin(phase + p / period)
+            values.append(clamp(int(smooth) + rng.randint(-amplitude, amplitude)))
+        bands.append(values)
+    return model.interleave(bands)
+
+
+def flat_line(rng, levels, noise=0, patches=False):
+    """Constant bands, optionally with a few textured patches to end runs."""
+    bands = []
+    for band in range(4):
+        values = []
+        for p in range(model.PIXELS):
+            value = levels[band] + rng.randint(-noise, noise)
+            if patches and (p // 37) % 5 == 4:
+                value += rng.randint(-200, 200)
+            values.append(clamp(value))
+        bands.append(values)
+    return model.interleave(bands)
+
+
+def mixed_line(rng, base, amplitude):
+    """Flat stretches and textured stretches within one line."""
+    bands = []
+    for band in range(4):
+        values = []
+        level = base[band]
+        p = 0
+        while p < model.PIXELS:
+            length = rng.randint(8, 60)
+            textured = rng.random() < 0.5
+            for _ in range(min(length, model.PIXELS - p)):
+                if textured:
+                    values.append(clamp(level + rng.randint(-amplitude, amplitude)))
+                else:
+                    values.append(clamp(level))
+                p += 1
+            level = clamp(level + rng.randint(-150, 150))
+        bands.append(values)
+    return model.interleave(bands)
+
+
+def wrap_line(rng):
+    """Samples that jump between the ends of the range, so errors wrap modulo RANGE."""
+    bands = []
+    for band in range(4):
+        values = []
+        p = 0
+        while p < model.PIXELS:
+            kind = rng.choice(("low", "high", "low", "high", "mid"))
+            length = rng.randint(1, 9)
+            for _ in range(min(length, model.PIXELS - p)):
+                if kind == "low":
+                    values.append(rng.randint(0, 12))
+                elif kind == "high":
+                    values.append(rng.randint(4083, 4095))
+                else:
+                    values.append(rng.randint(0, 4095))
+                p += 1
+        bands.append(values)
+    return model.interleave(bands)
+
+
+# Escape bursts: a line whose samples keep meeting fresh contexts with large
+# errors, so most codes are 48-bit escapes. The line before it is coded
+# losslessly on a restart line and so is known exactly.
+
+_GRADIENT_RANGES = {0: (0, 0), 1: (1, 17), 2: (18, 82), 3: (83, 307), 4: (308, 2500)}
+
+
+def _gradient_step(rng, bucket):
+    low, high = _GRADIENT_RANGES[abs(bucket)]
+    step = rng.randint(low, high)
+    return step if bucket >= 0 else -step
+
+
+def _context_key(q1, q2, q3):
+    for value in (q1, q2, q3):
+        if value < 0:
+            return (-q1, -q2, -q3)
+        if value > 0:
+            return (q1, q2, q3)
+    return (0, 0, 0)
+
+
+def _median(a, b, c):
+    low, high = min(a, b), max(a, b)
+    if c >= high:
+        return low
+    if c <= low:
+        return high
+    return a + b - c
+
+
+def burst_band(rng):
+    quantize = model.parameters(0).quantize_gradient
+    previous = [2048]
+    for p in range(1, model.PIXELS):
+        step = _gradient_step(rng, rng.randint(-4, 4))
+        if not 100 <= previous[-1] + step <= 4000:
+            step = -step
+        if not 0 <= previous[-1] + step <= model.MAXVAL:
+            step = 0
+        previous.append(previous[-1] + step)
+
+    line = []
+    seen = {}
+    for p in range(model.PIXELS):
+        b = previous[p]
+        c = previous[p - 1] if p else 0
+        d = previous[p + 1] if p < model.PIXELS - 1 else b
+        a = line[p - 1] if p else b
+        q1, q2, q3 = quantize(d - b), quantize(b - c), quantize(c - a)
+        key = _context_key(q1, q2, q3)
+        sign = 1
+        for value in (q1, q2, q3):
+            if value:
+                sign = -1 if value < 0 else 1
+                break
+        total, count = seen.get(key, (64, 1))
+        k = 0
+        while (count << k) < total:
+            k += 1
+        prediction = _median(a, b, c)
+
+        if p < model.PIXELS - 1:
+            next_b = previous[p + 1]
+            next_d = previous[p + 2] if p < model.PIXELS - 2 else next_b
+            next_q1, next_q2 = quantize(next_d - next_b), quantize(next_b - b)
+        best = None
+        for bucket in range(-4, 5):
+            for _ in range(10):
+                x = b - _gradient_step(rng, bucket)
+                if not 0 <= x <= model.MAXVAL:
+                    continue
+                error = (sign * (x - prediction)) % 4096
+                if error >= 2048:
+                    error -= 4096
+                mapped = 2 * error if error >= 0 else -2 * error - 1
+                escape = (mapped >> k) >= model.LIMIT - 13
+                fresh = 0
+                if p < model.PIXELS - 1:
+                    next_key = _context_key(next_q1, next_q2, quantize(b - x))
+                    if next_key != (0, 0, 0) and next_key not in seen and next_key != key:
+                        fresh = 1
+                score = 2 * escape + fresh + 0.1 * rng.random()
+                if best is None or score > best[0]:
+                    best = (score, x, error)
+        line.append(best[1])
+        seen[key] = (total + abs(best[2]), count + 1)
+    return previous, line
+
+
+def burst_pair(rng):
+    pairs = [burst_band(rng) for _ in range(4)]
+    return (model.interleave([pair[0] for pair in pairs]),
+            model.interleave([pair[1] for pair in pairs]))
+
+
+# A run's stream, settings, events and expected words
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.samples = []
+        self.sets = []
+        self.events = []
+        self.flags = 0
+        self.words = []
+        self.lines = []
+        self.status = (0, 0)
+        self.line_count = 0
+        self.level = 0
+        self.notes = []
+
+    def settings(self, bounds, budget, threshold, restart, irq_enable=0, enable=1):
+        self.sets.append(dict(bounds=bounds, budget=budget, threshold=threshold,
+                              restart=restart, irq_enable=irq_enable, enable=enable))
+        return len(self.sets) - 1
+
+    def model_settings(self, index):
+        entry = self.sets[index]
+        return model.Settings(bounds=entry["bounds"], budget=entry["budget"],
+                              threshold=entry["threshold"], restart=entry["restart"])
+
+    def line(self, values, eol=True, eof=False, gap=GAP, idle=None):
+        """Append a line; gap is the idle time before its first sample."""
+        for i, value in enumerate(values):
+            last = i == len(values) - 1
+            wait = gap if i == 0 else (idle[i] if idle else 0)
+            self.samples.append(dict(value=value, eol=eol and last, eof=eof and last,
+                                     idle=wait, first=i == 0))
+
+    def frame(self, lines, gap=GAP):
+        for i, values in enumerate(lines):
+            self.line(values, eof=i == len(lines) - 1, gap=gap)
+
+    def event(self, kind, sample, first=0, second=0):
+        self.events.append((kind, sample, first, second))
+
+    def stream(self, start=0, end=None):
+        chosen = self.samples[start:end]
+        return [(s["value"], s["eol"], s["eof"]) for s in chosen]
+
+    def expect(self, encoder):
+        """Append the words of an encoder's lines that are not dropped."""
+        for record in encoder.records:
+            if record.dropped:
+                continue
+            self.lines.append((len(self.words), record))
+            self.words.extend(record.words)
+        if encoder.records:
+            last = encoder.records[-1]
+            self.line_count = len(encoder.records)
+            self.level = last.level
+            self.last_lane = last.lane
+            self.last_near = last.near
+
+    # Checks of the expected stream itself
+
+    def round_trip(self):
+        """The expected words decode back to the model's reconstruction."""
+        decoded = decoder.Decoder()
+        for index, (start, record) in enumerate(self.lines):
+            end = self.lines[index + 1][0] if index + 1 < len(self.lines) else len(self.words)
+            line, position = decoded.decode_line(self.words, start)
+            if position != end:
+                raise SystemExit("%s: line %d decodes %d words, expected %d"
+                                 % (self.name, index, position - start, end - start))
+            if line.samples != record.reconstruction:
+                raise SystemExit("%s: line %d does not decode to the model's reconstruction"
+                                 % (self.name, index))
+
+    # File layout, in words: a 16-word header (magic, samples, expected
+    # words, lines, settings sets, events, flags, final STATUS and its mask,
+    # final LINE_COUNT, final LEVEL), then 8 words per settings set (CTRL,
+    # BOUNDS, BUDGET, THRESHOLD, RESTART, IRQ_ENABLE), 4 per event (type,
+    # sample index, two parameters), 4 per line (first word, word count,
+    # header, coded line), one per sample (idle cycles before it in 31:16,
+    # first sample of a line in 14, pix_eof in 13, pix_eol in 12, value in
+    # 11:0), the expected words and an end mark.
+    def write(self):
+        sections = []
+        for entry in self.sets:
+            bounds = entry["bounds"]
+            sections.append([entry["enable"],
+                             bounds[0] | (bounds[1] << 4) | (bounds[2] << 8),
+                             entry["budget"], entry["threshold"], entry["restart"],
+                             entry["irq_enable"], 0, 0])
+        for kind, sample, first, second in self.events:
+            sections.append([kind, sample, first, second])
+        for start, record in self.lines:
+            sections.append([start, len(record.words), record.words[0], record.index])
+        samples = []
+        for s in self.samples:
+            samples.append((s["idle"] << 16) | (int(s["first"]) << 14) | (int(s["eof"]) << 13)
+                           | (int(s["eol"]) << 12) | s["value"])
+        line_count = (self.line_count & 0xFFFF) | (self.last_lane << 16) | (self.last_near << 20)
+        header = [MAGIC, len(self.samples), len(self.words), len(self.lines), len(self.sets),
+                  len(self.events), self.flags, self.status[0], self.status[1], line_count,
+                  self.level, 0, 0, 0, 0, 0]
+        path = os.path.join(CASES, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// generated by tests/gen_cases.py (run %s)\n" % self.name)
+            for word in header:
+                out.write("%08x\n" % word)
+            for group in sections:
+                for word in group:
+                    out.write("%08x\n" % word)
+            for word in samples:
+                out.write("%08x\n" % word)
+            for word in self.words:
+                out.write("%08x\n" % word)
+            out.write("%08x\n" % END_MARK)
+        size = os.path.getsize(path)
+        print("%-9s %6d samples %6d words %3d lines %2d events %7d bytes  %s"
+              % (self.name, len(self.samples), len(self.words), len(self.lines),
+                 len(self.events), size, "; ".join(self.notes)))
+
+
+def region_history(records):
+    """Line-buffer region read as the previous line by each non-restart line."""
+    owner = [0, 1, 2]
+    previous = 3
+    read = []
+    for record in records:
+        if not record.restart:
+            read.append(previous)
+        owner[record.lane], previous = previous, owner[record.lane]
+    return read
+
+
+def sacrificial(run, rng):
+    """The frame after a core reset is discarded, so every run starts with one line."""
+    run.line(textured_line(rng, [1000, 1500, 2000, 2500], 30), eof=True, gap=0)
+
+
+# Runs
+
+def workload():
+    rng = random.Random(101)
+    base = [900, 1700, 2300, 3100]
+    lines = [
+        textured_line(rng, base, 24),
+        textured_line(rng, base, 90),
+        textured_line(rng, base, 90),
+        flat_line(rng, base),
+        textured_line(rng, base, 40),
+        mixed_line(rng, base, 120),
+        flat_line(rng, base, 2, patches=True),
+        textured_line(rng, base, 60),
+        textured_line(rng, base, 8),
+        mixed_line(rng, base, 60),
+    ]
+    frames = [lines[0:5], lines[5:8], lines[8:10]]
+
+    # budget and threshold that make the rate controller visit every lane and
+    # leave the previous line in every region
+    chosen = None
+    for budget in range(250, 800, 25):
+        for threshold in (0, 50, 100, 200, 300, 500):
+            settings = model.Settings(bounds=(0, 2, 5), budget=budget, threshold=threshold,
+                                      restart=3)
+            stream = []
+            for frame in frames:
+                for i, values in enumerate(frame):
+                    last = i == len(frame) - 1
+                    stream += [(v, 0, 0) for v in values[:-1]] + [(values[-1], 1, int(last))]
+            encoder = model.encode_stream(stream, settings)
+            lanes = {record.lane for record in encoder.records}
+            regions = set(region_history(encoder.records))
+            if lanes == {0, 1, 2} and regions == {0, 1, 2, 3}:
+                chosen = (budget, threshold)
+                break
+        if chosen:
+            break
+    if chosen is None:
+        raise SystemExit("workload: no budget and threshold visit every lane and region")
+
+    run = Run("workload")
+    run.settings((0, 2, 5), chosen[0], chosen[1], 3)
+    sacrificial(run, rng)
+    for frame in frames:
+        run.frame(frame)
+    encoder = model.encode_stream(run.stream(), run.model_settings(0), start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_THROUGHPUT
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("budget %d threshold %d" % chosen)
+    run.notes.append("lanes " + "".join(str(r.lane) for r in encoder.records))
+    run.notes.append("regions " + "".join(str(r) for r in region_history(encoder.records)))
+    return run
+
+
+def wrap():
+    rng = random.Random(202)
+    run = Run("wrap")
+    # first frame: line 0 at NEAR 0, then always the largest bound (7)
+    first = run.settings((0, 7, 3), 0, 0, 0)
+    # second frame: threshold never reached, so lane 1 at NEAR 0 throughout
+    second = run.settings((5, 0, 7), 0x800, 0xFFFFF, 2)
+    sacrificial(run, rng)
+    run.frame([wrap_line(rng) for _ in range(3)])
+    run.event(EVENT_APPLY, len(run.samples) - 2 * LINE + 100, second)
+    run.frame([wrap_line(rng) for _ in range(3)])
+    encoder = model.encode_stream(run.stream(), [run.model_settings(first),
+                                                 run.model_settings(second)],
+                                  start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_STALLS_ALLOWED
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("nears " + "".join(str(r.near) for r in encoder.records))
+    return run
+
+
+def throttle():
+    rng = random.Random(303)
+    run = Run("throttle")
+    run.settings((0, 3, 6), 0xFFF, 0xFFFFF, 2)
+    sacrificial(run, rng)
+    previous, burst = burst_pair(rng)
+    previous2, burst2 = burst_pair(rng)
+    noise = [rng.randint(0, 4095) for _ in range(LINE)]
+    run.frame([previous, burst, previous2, burst2, noise])
+    encoder = model.encode_stream(run.stream(), run.model_settings(0), start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_STALLS_ALLOWED | FLAG_DL_THROTTLE
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    for record in encoder.records:
+        lengths = [record.lengths[record.lane][band][p]
+                   for p in range(model.PIXELS) for band in range(4)]
+        peak = max(sum(lengths[i:i + 256]) / 256.0 for i in range(0, LINE - 256, 16))
+        run.notes.append("%.1f/%.1f" % (sum(lengths) / float(LINE), peak))
+    burst_bits = sum(sum(b) for b in encoder.records[1].bits) / float(LINE)
+    if burst_bits <= 32:
+        raise SystemExit("throttle: the burst line codes only %.1f bits a sample" % burst_bits)
+    return run
+
+
+def resets():
+    rng = random.Random(404)
+    base = [1200, 2000, 800, 2900]
+    run = Run("resets")
+    settings = run.settings((1, 4, 7), 350, 200, 2, irq_enable=STATUS_OUTPUT_LOSS)
+    sacrificial(run, rng)
+
+    # fabric reset in mid-traffic; the bench writes in its first cycle after and
+    # then programs and applies the set again, because the registers lost it
+    frame_a = [textured_line(rng, base, 50) for _ in range(3)]
+    start_a = len(run.samples)
+    run.frame(frame_a)
+    run.event(EVENT_AHB_RESET, start_a + LINE + 600, 4)
+    run.event(EVENT_APPLY, start_a + LINE + 1400, settings)
+    run.event(EVENT_STATUS, start_a + 2 * LINE + 500, STATUS_APPLIED, STATUS_APPLIED)
+
+    # core reset in line 1 of frame B: the rest of B is discarded
+    frame_b = [mixed_line(rng, base, 80) for _ in range(2)]
+    start_b = len(run.samples)
+    run.frame(frame_b)
+    end_b = len(run.samples)
+
+    # frame C after the core reset, with a downlink reset in its line 0:
+    # lines 0 and 1 are lost and line 2, a restart line, carries the loss bit
+    frame_c = [textured_line(rng, base, 70), mixed_line(rng, base, 40),
+               textured_line(rng, base, 30), flat_line(rng, base, 1, patches=True)]
+    start_c = len(run.samples)
+    run.frame(frame_c)
+    after = model.encode_stream(run.stream(start_c), run.model_settings(settings),
+                                loss_before=[1])
+    full_before = model.encode_stream(run.stream(0, end_b), run.model_settings(settings),
+                                      start_in_sync=True)
+    run.expect(full_before)
+    post_reset = len(run.words)
+    run.event(EVENT_CORE_RESET, start_b + LINE + 900, 12, post_reset)
+    # after the core reset the registers send the set again (APPLIED); the
+    # loss bit is masked because the specification does not say whether a
+    # core reset reports a loss
+    run.event(EVENT_STATUS, start_c + 300, STATUS_APPLIED, STATUS_MARKER_ERR | STATUS_APPLIED)
+    run.expect(after)
+    resume = [start for start, record in run.lines if record.loss]
+    if len(resume) != 1:
+        raise SystemExit("resets: expected one line with the loss bit")
+    run.event(EVENT_DL_RESET, start_c + 1100, 8, resume[0])
+    run.event(EVENT_STATUS, start_c + 2 * LINE + 1000, STATUS_OUTPUT_LOSS, STATUS_OUTPUT_LOSS)
+    run.events.sort(key=lambda event: event[1])
+    run.flags = FLAG_STALLS_ALLOWED
+    run.status = (STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("post-reset from word %d, resume at word %d" % (post_reset, resume[0]))
+    return run
+
+
+def markers():
+    rng = random.Random(505)
+    base = [600, 1400, 2200, 3000]
+    run = Run("markers")
+    settings = run.settings((2, 0, 5), 500, 300, 0, irq_enable=STATUS_MARKER_ERR)
+    sacrificial(run, rng)
+
+    # frame A: line 0 has no pix_eol; the short rest of the frame is discarded
+    start = len(run.samples)
+    run.line(textured_line(rng, base, 40), eol=False)
+    run.line(textured_line(rng, base, 40)[:300], eof=True)
+    run.event(EVENT_STATUS, start + LINE + 250, STATUS_MARKER_ERR, STATUS_MARKER_ERR)
+
+    # frame B, clean
+    run.frame([mixed_line(rng, base, 60), textured_line(rng, base, 20)])
+    clean = len(run.samples)
+    run.event(EVENT_STATUS, clean - 10, 0, STATUS_MARKER_ERR)
+
+    # frame C: line 0 has pix_eol on sample 1000 as well; line 1 is discarded
+    values = textured_line(rng, base, 50)
+    start = len(run.samples)
+    run.line(values)
+    run.samples[start + 1000]["eol"] = True
+    run.line(textured_line(rng, base, 50)[:500], eof=True)
+    run.event(EVENT_STATUS, start + LINE + 400, STATUS_MARKER_ERR, STATUS_MARKER_ERR)
+
+    # frame D, clean
+    run.frame([textured_line(rng, base, 30)])
+
+    # frame E: pix_eof without pix_eol on the last sample; the next frame (F,
+    # short) is discarded through its pix_eof and G is coded
+    start = len(run.samples)
+    run.line(mixed_line(rng, base, 30), eol=False, eof=True)
+    run.line(textured_line(rng, base, 30)[:200], eof=True)
+    run.event(EVENT_STATUS, start + LINE + 100, STATUS_MARKER_ERR, STATUS_MARKER_ERR)
+    run.frame([textured_line(rng, base, 45)])
+
+    encoder = model.encode_stream(run.stream(), run.model_settings(settings),
+                                  start_in_sync=True)
+    run.expect(encoder)
+    errors = [record.index for record in encoder.records if record.marker_error]
+    if len(errors) != 3:
+        raise SystemExit("markers: expected three lines with a marker error, got %r" % errors)
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("error lines %s" % errors)
+    return run
+
+
+def ahb():
+    rng = random.Random(606)
+    run = Run("ahb")
+    # the register reset values, with the interrupt on APPLIED
+    first = run.settings((0, 2, 4), 0x400, 0x2000, 0x10, irq_enable=4)
+    disabled = run.settings((0, 2, 4), 0x400, 0x2000, 0x10, irq_enable=4, enable=0)
+    second = run.settings((3, 1, 6), 0x200, 0x100, 0, irq_enable=4)
+    sacrificial(run, rng)
+    base = [500, 1500, 2500, 3500]
+
+    # ENABLE = 0 sent during frame 1: the core goes idle after it and codes
+    # frame 2 only once ENABLE = 1 arrives
+    start = len(run.samples)
+    run.frame([textured_line(rng, base, 35)])
+    run.event(EVENT_APPLY, start + 1000, disabled)
+    start = len(run.samples)
+    run.frame([textured_line(rng, base, 60), mixed_line(rng, base, 40)])
+    run.event(EVENT_IDLE, start, 3000)
+    run.event(EVENT_APPLY, start, second)
+
+    encoder = model.encode_stream(run.stream(), [run.model_settings(first),
+                                                 run.model_settings(second)],
+                                  start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_REGISTER_TEST
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    return run
+
+
+def bubbles():
+    rng = random.Random(707)
+    base = [1100, 2100, 1600, 2600]
+    run = Run("bubbles")
+    run.settings((1, 3, 6), 300, 100, 2)
+    sacrificial(run, rng)
+    contents = [textured_line(rng, base, 30), mixed_line(rng, base, 90),
+                flat_line(rng, base, 1, patches=True), textured_line(rng, base, 70)]
+    gaps = [GAP, GAP + 37, 5, GAP + 200]
+    for i, values in enumerate(contents):
+        idle = []
+        for _ in values:
+            draw = rng.random()
+            if draw < 0.08:
+                idle.append(rng.randint(1, 3))
+            elif draw < 0.09:
+                idle.append(rng.randint(4, 40))
+            else:
+                idle.append(0)
+        run.line(values, eof=i == len(contents) - 1, gap=gaps[i], idle=idle)
+    encoder = model.encode_stream(run.stream(), run.model_settings(0), start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_STALLS_ALLOWED | FLAG_DL_RANDOM
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    return run
+
+
+def run_index_peak(lines, settings):
+    """Highest RUNindex of the chosen lane after any line of a frame."""
+    encoder = model.Encoder(settings)
+    peak = 0
+    for number, values in enumerate(lines):
+        encoder.encode_line(values, frame_start=number == 0)
+        peak = max(peak, max(encoder.state.run_index))
+    return peak
+
+
+def nears():
+    rng = random.Random(808)
+    run = Run("nears")
+    # threshold 0 and budget 0: line 0 of a frame takes the smallest bound and
+    # the others the largest, so four frames put every NEAR on the chosen lane
+    bounds = [(1, 6, 4), (5, 3, 2), (4, 3, 4), (7, 7, 0)]
+    sets = [run.settings(b, 0, 0, 0) for b in bounds]
+    unused = run.settings((0, 0, 0), 0xFFF, 0xFFFFF, 1)
+    sacrificial(run, rng)
+    base = [700, 1900, 2600, 3300]
+    for number, index in enumerate(sets):
+        start = len(run.samples)
+        run.frame([textured_line(rng, base, 20 + 40 * number),
+                   mixed_line(rng, base, 50 + 30 * number)])
+        if number + 1 < len(sets):
+            # two completed transfers before the next frame: the last one counts
+            if number == 1:
+                run.event(EVENT_APPLY, start + 300, unused)
+            run.event(EVENT_APPLY, start + 900, sets[number + 1])
+
+    # long runs: identical flat lines within one restart interval carry
+    # RUNindex up to 26, and the last line interrupts the runs there
+    runs = run.settings((2, 5, 7), 0xFFF, 0xFFFFF, 0)
+    run.event(EVENT_APPLY, len(run.samples) - LINE + 500, runs)
+    sets.append(runs)
+    levels = [1000, 2000, 3000, 4000]
+    lines = [flat_line(rng, levels, noise=2) for _ in range(4)]
+    broken = model.interleave([[levels[band]] * model.PIXELS for band in range(4)])
+    for p in range(40, model.PIXELS, 97):
+        for band in range(4):
+            broken[4 * p + band] = clamp(levels[band] + rng.choice((-1, 1)) * rng.randint(30, 3000))
+    run.frame(lines + [broken])
+
+    encoder = model.encode_stream(run.stream(), [run.model_settings(i) for i in sets],
+                                  start_in_sync=True)
+    run.expect(encoder)
+    nears = sorted({record.near for record in encoder.records})
+    if nears != list(range(8)):
+        raise SystemExit("nears: chosen NEAR values %r" % nears)
+    top = run_index_peak(lines + [broken], run.model_settings(runs))
+    if top != 26:
+        raise SystemExit("nears: RUNindex reaches only %d" % top)
+    run.notes.append("RUNindex up to %d" % top)
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("nears " + "".join(str(r.near) for r in encoder.records))
+    return run
+
+
+def mixed():
+    rng = random.Random(909)
+    run = Run("mixed")
+    # every line a restart line, and a budget above every line size with
+    # threshold 0, so V + S - BUDGET is negative and the compare must be signed
+    first = run.settings((6, 1, 3), 0xFFF, 0, 1, irq_enable=STATUS_MARKER_ERR | STATUS_APPLIED)
+    second = run.settings((4, 0, 2), 0x180, 0x40, 3, irq_enable=STATUS_MARKER_ERR)
+    sacrificial(run, rng)
+    base = [1300, 2400, 900, 3500]
+
+    def bubbles_for(values):
+        idle = []
+        for _ in values:
+            idle.append(rng.randint(1, 6) if rng.random() < 0.05 else 0)
+        return idle
+
+    contents = [textured_line(rng, base, 25), mixed_line(rng, base, 110),
+                textured_line(rng, base, 5)]
+    start = len(run.samples)
+    for i, values in enumerate(contents):
+        run.line(values, eof=i == len(contents) - 1, gap=rng.choice((GAP, 40, 3)),
+                 idle=bubbles_for(values))
+    run.event(EVENT_APPLY, start + 2 * LINE + 200, second)
+
+    # a stray pix_eof in line 1 ends coding after that line; the rest of the
+    # frame is discarded through the next pix_eof
+    frame = [mixed_line(rng, base, 70), textured_line(rng, base, 45),
+             textured_line(rng, base, 90), flat_line(rng, base, 3, patches=True)]
+    start = len(run.samples)
+    for i, values in enumerate(frame):
+        run.line(values, eof=i == len(frame) - 1, gap=rng.choice((GAP, 100)),
+                 idle=bubbles_for(values))
+    run.samples[start + LINE + 1500]["eof"] = True
+    run.event(EVENT_STATUS, start + 2 * LINE + 300, STATUS_MARKER_ERR, STATUS_MARKER_ERR)
+    run.frame([textured_line(rng, base, 35), mixed_line(rng, base, 50),
+               textured_line(rng, base, 20), flat_line(rng, base)])
+
+    encoder = model.encode_stream(run.stream(), [run.model_settings(first),
+                                                 run.model_settings(second)],
+                                  start_in_sync=True)
+    run.expect(encoder)
+    run.flags = FLAG_STALLS_ALLOWED | FLAG_DL_RANDOM
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("lanes " + "".join(str(r.lane) for r in encoder.records))
+    return run
+
+
+RUNS = [workload, wrap, throttle, resets, markers, ahb, bubbles, nears, mixed]
+
+
+def explain(name, index):
+    """Print which line, band and pixel fill expected word index of a run."""
+    path = os.path.join(CASES, name + ".hex")
+    words = [int(text, 16) for text in open(path) if not text.startswith("//")]
+    header = words[:HEADER_WORDS]
+    samples, count, lines, sets, events = header[1:6]
+    position = HEADER_WORDS + 8 * sets + 4 * events
+    table = [words[position + 4 * i: position + 4 * i + 4] for i in range(lines)]
+    for number, (start, length, first, record) in enumerate(table):
+        if start <= index < start + length:
+            break
+    else:
+        print("word %d is past the expected stream" % index)
+        return
+    run = {function.__name__: function for function in RUNS}[name]()
+    _, record = run.lines[number]
+    offset = index - start
+    print("word %d: line %d of the run (coded line %d, frame line %d, lane %d, NEAR %d), word %d of it"
+          % (index, number, record.index, record.line_number, record.lane, record.near, offset))
+    if offset == 0:
+        print("the line header %08x" % first)
+        return
+    fill = [0] * 4
+    emitted = 1
+    codes = record.codes[record.lane]
+    lengths = record.lengths[record.lane]
+    for p in range(model.PIXELS):
+        for band in range(4):
+            fill[band] += lengths[band][p]
+            while fill[band] >= model.WORD_BITS:
+                fill[band] -= model.WORD_BITS
+                if emitted == offset:
+                    print("filled by band %d pixel %d (sample %d of the line), code %s"
+                          % (band, p, 4 * p + band,
+                             model.bit_string(codes[band][p], lengths[band][p])))
+                    return
+                emitted += 1
+    print("a flush word at the line end")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--explain", nargs=2, metavar=("RUN", "WORD"))
+    args = parser.parse_args()
+    if args.explain:
+        explain(args.explain[0], int(args.explain[1]))
+        return
+    os.makedirs(CASES, exist_ok=True)
+    for function in RUNS:
+        run = function()
+        run.round_trip()
+        run.write()
+
+
+if __name__ == "__main__":
+    main()
