@@ -77,7 +77,8 @@
    "+test=ahb",
    "+test=bubbles",
    "+test=nears",
-   "+test=mixed"
+   "+test=mixed",
+   "+test=surge"
   ]
  },
  "spec": "doc/specification.rst",

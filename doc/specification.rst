@@ -22,7 +22,8 @@ Image Coding Algorithm" (section "Realization Principle") agree with ours,
 but its state machines are not our architecture.
 
 The top parameter ``LANES`` sets the number of lanes (2 or 3). The value in
-use is 3 (see the sizing record in runs/).
+use is 2, chosen at the first synthesis: three lanes gave about 44,000 cells
+against the 32,000 planned, two about 34,000 (see runs/sizing.rst).
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,7 @@
 // Seine-NLC near-lossless coder, top level.
 
 module nlc_coder #(
-    parameter LANES = 3
+    parameter LANES = 2
 ) (
     // pixel port
     input         clk_core,

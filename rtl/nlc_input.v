@@ -341,8 +341,19 @@ module nlc_input (
     // last line's codes have left the lanes.
     wire        snapshot = in_gap & (gap_count == G_SNAPSHOT)
                          & ((state == INIT) | next_frame);
-    wire        apply = in_gap & (gap_count == G_SWAP) & ~gap_hold
-                      & ((state == INIT) | next_frame);
+    // The new set is applied one edge after the swap, together with the
+    // level update, so that the ended frame's last line still uses its own
+    // budget.
+    wire        apply_now = in_gap & (gap_count == G_SWAP) & ~gap_hold
+                          & ((state == INIT) | next_frame);
+    reg         apply;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            apply <= 1'b0;
+        else
+            apply <= apply_now;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

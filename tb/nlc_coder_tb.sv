@@ -15,12 +15,14 @@ module nlc_coder_tb;
   localparam int EVENT_AHB_RESET = 4;
   localparam int EVENT_STATUS = 5;
   localparam int EVENT_IDLE = 6;
+  localparam int EVENT_LINES = 7;
 
   localparam int FLAG_STALLS_ALLOWED = 1;
   localparam int FLAG_DL_THROTTLE = 2;
   localparam int FLAG_DL_RANDOM = 4;
   localparam int FLAG_REGISTER_TEST = 8;
   localparam int FLAG_THROUGHPUT = 16;
+  localparam int FLAG_BACKPRESSURE = 32;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -851,6 +853,13 @@ module nlc_coder_tb;
     end
   endtask
 
+  // LINE_COUNT and LEVEL after the last finished line
+  task automatic lines_check(input logic [31:0] line_count_expected, input logic [31:0] level);
+    reg_expect(REG_LINE_COUNT, line_count_expected, 32'h0073FFFF,
+               $sformatf("(at sample %0d)", sample_index));
+    reg_expect(REG_LEVEL, level, 32'hFFFFFFFF, $sformatf("(at sample %0d)", sample_index));
+  endtask
+
   task automatic run_event(input int index);
     int kind;
     int at;
@@ -868,6 +877,7 @@ module nlc_coder_tb;
       EVENT_AHB_RESET: ahb_reset(int'(first), set_word(0, 1));
       EVENT_STATUS: status_check(first, second);
       EVENT_IDLE: idle_check(int'(first));
+      EVENT_LINES: lines_check(first, second);
       default: fail($sformatf("unknown event type %0d", kind));
     endcase
   endtask
@@ -965,6 +975,8 @@ module nlc_coder_tb;
     end
     if ((flags & FLAG_STALLS_ALLOWED) == 0 && stall_cycles != 0)
       fail($sformatf("%0d stall cycles inside lines", stall_cycles));
+    if ((flags & FLAG_BACKPRESSURE) != 0 && stall_cycles == 0)
+      fail("pix_ready never fell inside a line, although the codes outran the skid buffer");
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");

@@ -28,6 +28,7 @@ GAP = 768
 MAGIC = 0x4E4C4356
 END_MARK = 0xB1B3BCA9
 HEADER_WORDS = 16
+LANES = 2
 
 # event types, as in the bench
 EVENT_APPLY = 1
@@ -36,6 +37,7 @@ EVENT_DL_RESET = 3
 EVENT_AHB_RESET = 4
 EVENT_STATUS = 5
 EVENT_IDLE = 6
+EVENT_LINES = 7
 
 # header flags
 FLAG_STALLS_ALLOWED = 1
@@ -43,6 +45,7 @@ FLAG_DL_THROTTLE = 2
 FLAG_DL_RANDOM = 4
 FLAG_REGISTER_TEST = 8
 FLAG_THROUGHPUT = 16
+FLAG_BACKPRESSURE = 32
 
 STATUS_MARKER_ERR = 1
 STATUS_OUTPUT_LOSS = 2
@@ -157,7 +160,7 @@ def _median(a, b, c):
     return a + b - c
 
 
-def burst_band(rng):
+def burst_band(rng, calm=0):
     quantize = model.parameters(0).quantize_gradient
     previous = [2048]
     for p in range(1, model.PIXELS):
@@ -192,32 +195,34 @@ def burst_band(rng):
             next_b = previous[p + 1]
             next_d = previous[p + 2] if p < model.PIXELS - 2 else next_b
             next_q1, next_q2 = quantize(next_d - next_b), quantize(next_b - b)
+        if p < calm:
+            candidates = [clamp(b + rng.randint(-1, 1))]
+        else:
+            candidates = [b - _gradient_step(rng, bucket) for bucket in range(-4, 5) for _ in range(10)]
         best = None
-        for bucket in range(-4, 5):
-            for _ in range(10):
-                x = b - _gradient_step(rng, bucket)
-                if not 0 <= x <= model.MAXVAL:
-                    continue
-                error = (sign * (x - prediction)) % 4096
-                if error >= 2048:
-                    error -= 4096
-                mapped = 2 * error if error >= 0 else -2 * error - 1
-                escape = (mapped >> k) >= model.LIMIT - 13
-                fresh = 0
-                if p < model.PIXELS - 1:
-                    next_key = _context_key(next_q1, next_q2, quantize(b - x))
-                    if next_key != (0, 0, 0) and next_key not in seen and next_key != key:
-                        fresh = 1
-                score = 2 * escape + fresh + 0.1 * rng.random()
-                if best is None or score > best[0]:
-                    best = (score, x, error)
+        for x in candidates:
+            if not 0 <= x <= model.MAXVAL:
+                continue
+            error = (sign * (x - prediction)) % 4096
+            if error >= 2048:
+                error -= 4096
+            mapped = 2 * error if error >= 0 else -2 * error - 1
+            escape = (mapped >> k) >= model.LIMIT - 13
+            fresh = 0
+            if p < model.PIXELS - 1:
+                next_key = _context_key(next_q1, next_q2, quantize(b - x))
+                if next_key != (0, 0, 0) and next_key not in seen and next_key != key:
+                    fresh = 1
+            score = 2 * escape + fresh + 0.1 * rng.random()
+            if best is None or score > best[0]:
+                best = (score, x, error)
         line.append(best[1])
         seen[key] = (total + abs(best[2]), count + 1)
     return previous, line
 
 
-def burst_pair(rng):
-    pairs = [burst_band(rng) for _ in range(4)]
+def burst_pair(rng, calm=0):
+    pairs = [burst_band(rng, calm) for _ in range(4)]
     return (model.interleave([pair[0] for pair in pairs]),
             model.interleave([pair[1] for pair in pairs]))
 
@@ -246,7 +251,8 @@ class Run:
     def model_settings(self, index):
         entry = self.sets[index]
         return model.Settings(bounds=entry["bounds"], budget=entry["budget"],
-                              threshold=entry["threshold"], restart=entry["restart"])
+                              threshold=entry["threshold"], restart=entry["restart"],
+                              lanes=LANES)
 
     def line(self, values, eol=True, eof=False, gap=GAP, idle=None):
         """Append a line; gap is the idle time before its first sample."""
@@ -281,6 +287,20 @@ class Run:
             self.last_lane = last.lane
             self.last_near = last.near
 
+    def line_starts(self):
+        return [i for i, sample in enumerate(self.samples) if sample["first"]]
+
+    def check_lines(self, records, starts, budgets=None, offset=1024):
+        """Read LINE_COUNT and LEVEL in the line after each coded line.
+
+        records are the coded lines in order, starts the sample index of
+        the line that follows each of them and budgets the BUDGET of each
+        frame of the records.
+        """
+        for number, (record, start) in enumerate(zip(records, starts)):
+            line_count = ((record.index + 1) & 0xFFFF) | (record.lane << 16) | (record.near << 20)
+            self.event(EVENT_LINES, start + offset, line_count, record.level)
+
     # Checks of the expected stream itself
 
     def round_trip(self):
@@ -305,6 +325,7 @@ class Run:
     # first sample of a line in 14, pix_eof in 13, pix_eol in 12, value in
     # 11:0), the expected words and an end mark.
     def write(self):
+        self.events.sort(key=lambda event: event[1])
         sections = []
         for entry in self.sets:
             bounds = entry["bounds"]
@@ -345,7 +366,7 @@ class Run:
 
 def region_history(records):
     """Line-buffer region read as the previous line by each non-restart line."""
-    owner = [0, 1, 2]
+    owner = list(range(LANES))
     previous = 3
     read = []
     for record in records:
@@ -380,12 +401,13 @@ def workload():
     frames = [lines[0:5], lines[5:8], lines[8:10]]
 
     # budget and threshold that make the rate controller visit every lane and
-    # leave the previous line in every region
+    # leave the previous line in every region that the swaps use (region 2
+    # stays spare with two lanes)
     chosen = None
     for budget in range(250, 800, 25):
         for threshold in (0, 50, 100, 200, 300, 500):
             settings = model.Settings(bounds=(0, 2, 5), budget=budget, threshold=threshold,
-                                      restart=3)
+                                      restart=3, lanes=LANES)
             stream = []
             for frame in frames:
                 for i, values in enumerate(frame):
@@ -394,7 +416,7 @@ def workload():
             encoder = model.encode_stream(stream, settings)
             lanes = {record.lane for record in encoder.records}
             regions = set(region_history(encoder.records))
-            if lanes == {0, 1, 2} and regions == {0, 1, 2, 3}:
+            if lanes == set(range(LANES)) and regions == {0, 1, 3}:
                 chosen = (budget, threshold)
                 break
         if chosen:
@@ -409,11 +431,27 @@ def workload():
         run.frame(frame)
     encoder = model.encode_stream(run.stream(), run.model_settings(0), start_in_sync=True)
     run.expect(encoder)
+    run.check_lines(encoder.records, run.line_starts()[2:])
+
+    # pixels where one band continues a run while another codes a regular
+    # sample, so that the bands' words interleave unevenly
+    traced = model.Encoder(run.model_settings(0), trace=True)
+    uneven = 0
+    for frame in frames:
+        for i, values in enumerate(frame):
+            record = traced.encode_line(values, frame_start=i == 0)
+            modes = [item.mode for item in record.traces[record.lane]]
+            for p in range(model.PIXELS):
+                pixel = modes[4 * p:4 * p + 4]
+                uneven += "run" in pixel and "regular" in pixel
+    if uneven < 50:
+        raise SystemExit("workload: only %d pixels mix run and regular bands" % uneven)
     run.flags = FLAG_THROUGHPUT
     run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
     run.notes.append("budget %d threshold %d" % chosen)
     run.notes.append("lanes " + "".join(str(r.lane) for r in encoder.records))
     run.notes.append("regions " + "".join(str(r) for r in region_history(encoder.records)))
+    run.notes.append("%d pixels mix run and regular bands" % uneven)
     return run
 
 
@@ -428,13 +466,72 @@ def wrap():
     run.frame([wrap_line(rng) for _ in range(3)])
     run.event(EVENT_APPLY, len(run.samples) - 2 * LINE + 100, second)
     run.frame([wrap_line(rng) for _ in range(3)])
-    encoder = model.encode_stream(run.stream(), [run.model_settings(first),
-                                                 run.model_settings(second)],
+
+    # predictions clamped at both ends with every bound on each lane: line 0
+    # of a frame takes the smaller bound and line 1 the larger
+    sets = [first, second]
+    for bounds in ((1, 6, 0), (2, 5, 0), (3, 4, 0), (6, 1, 0), (5, 2, 0), (4, 3, 0)):
+        index = run.settings(bounds, 0, 0, 0)
+        run.event(EVENT_APPLY, len(run.samples) - 2 * LINE + 100, index)
+        sets.append(index)
+        run.frame([wrap_line(rng) for _ in range(2)])
+    encoder = model.encode_stream(run.stream(), [run.model_settings(i) for i in sets],
                                   start_in_sync=True)
     run.expect(encoder)
     run.flags = FLAG_STALLS_ALLOWED
     run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    chosen = sorted({(r.lane, r.near) for r in encoder.records})
+    if not all((lane, near) in chosen for lane in range(LANES) for near in range(1, 7)):
+        raise SystemExit("wrap: lanes and bounds chosen %r" % chosen)
     run.notes.append("nears " + "".join(str(r.near) for r in encoder.records))
+    return run
+
+
+def skid_peak(record):
+    """Skid-buffer words of the chosen lane's line if nothing held the input back.
+
+    One sample enters a cycle and one word leaves a cycle, as with the FIFO
+    never full.
+    """
+    fill = [0] * 4
+    backlog = 1
+    peak = backlog
+    lengths = record.lengths[record.lane]
+    for p in range(model.PIXELS):
+        for band in range(4):
+            fill[band] += lengths[band][p]
+            while fill[band] >= model.WORD_BITS:
+                fill[band] -= model.WORD_BITS
+                backlog += 1
+            peak = max(peak, backlog)
+            backlog = max(0, backlog - 1)
+    return peak
+
+
+def surge():
+    rng = random.Random(1212)
+    run = Run("surge")
+    # lossless lane 0 throughout, downlink always ready
+    run.settings((0, 4, 0), 0xFFF, 0xFFFFF, 2)
+    sacrificial(run, rng)
+
+    # each burst line is coded on contexts that a calm first part of the line
+    # left at small k, and is followed by a quiet line
+    base = [800, 1800, 2600, 3400]
+    lines = []
+    for calm in (200, 320):
+        previous, burst = burst_pair(rng, calm)
+        lines += [previous, burst]
+    lines.append(textured_line(rng, base, 3))
+    run.frame(lines)
+    encoder = model.encode_stream(run.stream(), run.model_settings(0), start_in_sync=True)
+    run.expect(encoder)
+    peaks = [skid_peak(record) for record in encoder.records]
+    if peaks[1] <= 64 or peaks[3] <= 64:
+        raise SystemExit("surge: the bursts back up only %r words" % peaks)
+    run.flags = FLAG_STALLS_ALLOWED | FLAG_BACKPRESSURE
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("unthrottled skid peaks %s" % peaks)
     return run
 
 
@@ -478,11 +575,17 @@ def resets():
     run.event(EVENT_APPLY, start_a + LINE + 1400, settings)
     run.event(EVENT_STATUS, start_a + 2 * LINE + 500, STATUS_APPLIED, STATUS_APPLIED)
 
-    # core reset in line 1 of frame B: the rest of B is discarded
-    frame_b = [mixed_line(rng, base, 80) for _ in range(2)]
+    # core reset in line 0 of frame B, while pixel 250 band 2 is offered: the
+    # rest of B, pix_eol markers included, is discarded through its pix_eof
+    frame_b = [mixed_line(rng, base, 80) for _ in range(3)]
     start_b = len(run.samples)
     run.frame(frame_b)
-    end_b = len(run.samples)
+
+    # a new set applied while the core discards B: the set captured at the
+    # initialization before the discard still codes frame C, and the new one
+    # takes effect at the frame start after it
+    later = run.settings((5, 2, 0), 300, 100, 3, irq_enable=STATUS_OUTPUT_LOSS)
+    run.event(EVENT_APPLY, start_b + LINE + 500, later)
 
     # frame C after the core reset, with a downlink reset in its line 0:
     # lines 0 and 1 are lost and line 2, a restart line, carries the loss bit
@@ -490,18 +593,27 @@ def resets():
                textured_line(rng, base, 30), flat_line(rng, base, 1, patches=True)]
     start_c = len(run.samples)
     run.frame(frame_c)
-    after = model.encode_stream(run.stream(start_c), run.model_settings(settings),
+    run.frame([textured_line(rng, base, 40), mixed_line(rng, base, 60)])
+    after = model.encode_stream(run.stream(start_c), [run.model_settings(settings),
+                                                      run.model_settings(later)],
                                 loss_before=[1])
-    full_before = model.encode_stream(run.stream(0, end_b), run.model_settings(settings),
-                                      start_in_sync=True)
+    # B's line 0 is coded in full here; the bench skips what the reset cut off
+    full_before = model.encode_stream(run.stream(0, start_b + LINE),
+                                      run.model_settings(settings), start_in_sync=True)
     run.expect(full_before)
     post_reset = len(run.words)
-    run.event(EVENT_CORE_RESET, start_b + LINE + 900, 12, post_reset)
+    run.event(EVENT_CORE_RESET, start_b + 4 * 250 + 2, 12, post_reset)
     # after the core reset the registers send the set again (APPLIED); the
     # loss bit is masked because the specification does not say whether a
     # core reset reports a loss
     run.event(EVENT_STATUS, start_c + 300, STATUS_APPLIED, STATUS_MARKER_ERR | STATUS_APPLIED)
     run.expect(after)
+    run.check_lines(after.records, run.line_starts()[-len(after.records) + 1:],
+                    [run.sets[settings]["budget"], run.sets[later]["budget"]])
+    nears = [record.near for record in after.records]
+    if (after.records[0].near, after.records[4].lane, after.records[4].near) != (1, 1, 2):
+        raise SystemExit("resets: frame C and D bounds %r" % nears)
+    run.notes.append("nears after the reset %s" % "".join(str(n) for n in nears))
     resume = [start for start, record in run.lines if record.loss]
     if len(resume) != 1:
         raise SystemExit("resets: expected one line with the loss bit")
@@ -633,7 +745,7 @@ def nears():
     run = Run("nears")
     # threshold 0 and budget 0: line 0 of a frame takes the smallest bound and
     # the others the largest, so four frames put every NEAR on the chosen lane
-    bounds = [(1, 6, 4), (5, 3, 2), (4, 3, 4), (7, 7, 0)]
+    bounds = [(1, 6, 4), (5, 3, 2), (4, 2, 4), (0, 7, 0)]
     sets = [run.settings(b, 0, 0, 0) for b in bounds]
     unused = run.settings((0, 0, 0), 0xFFF, 0xFFFFF, 1)
     sacrificial(run, rng)
@@ -661,9 +773,25 @@ def nears():
             broken[4 * p + band] = clamp(levels[band] + rng.choice((-1, 1)) * rng.randint(30, 3000))
     run.frame(lines + [broken])
 
+    # runs at NEAR 0 on each lane, broken by samples just below and above
+    # the run value
+    for bounds in ((0, 6, 0), (6, 0, 0)):
+        index = run.settings(bounds, 0xFFF, 0xFFFFF, 0)
+        run.event(EVENT_APPLY, len(run.samples) - LINE + 1200, index)
+        sets.append(index)
+        broken = model.interleave([[levels[band]] * model.PIXELS for band in range(4)])
+        for p in range(5, model.PIXELS - 1, 11):
+            band = p % 4
+            step = rng.choice((1, 1, 2, 3, 17, 300))
+            broken[4 * p + band] = clamp(levels[band] + (step if p % 3 == 0 else -step))
+        run.frame([flat_line(rng, levels), broken])
+
     encoder = model.encode_stream(run.stream(), [run.model_settings(i) for i in sets],
                                   start_in_sync=True)
     run.expect(encoder)
+    run.check_lines(encoder.records, run.line_starts()[2:], [run.sets[i]["budget"] for i in sets])
+    if [(r.lane, r.near) for r in encoder.records[-4:]] != [(0, 0)] * 2 + [(1, 0)] * 2:
+        raise SystemExit("nears: the NEAR 0 frames are not coded at NEAR 0 on lanes 0 and 1")
     nears = sorted({record.near for record in encoder.records})
     if nears != list(range(8)):
         raise SystemExit("nears: chosen NEAR values %r" % nears)
@@ -723,7 +851,7 @@ def mixed():
     return run
 
 
-RUNS = [workload, wrap, throttle, resets, markers, ahb, bubbles, nears, mixed]
+RUNS = [workload, wrap, throttle, resets, markers, ahb, bubbles, nears, mixed, surge]
 
 
 def explain(name, index):
