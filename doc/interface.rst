@@ -52,8 +52,10 @@ drop ``pix_valid`` at any time. ``pix_ready`` can fall for the following
 reasons:
 
 * the core is in reset, waiting for settings, initializing or idle;
-* a sample for a later band phase is held and waits for its phase (only
-  after the source left a gap);
+* samples enter the lanes only in their band's phase, so while the source
+  has no sample ``pix_ready`` is high only in the cycle before the next
+  expected band's phase (one cycle in four), and after a gap in the source
+  the next sample waits for that cycle;
 * the packer's skid buffer lacks the reserve for a new pixel (only a band-0
   sample waits for this);
 * the gap work after a line is not finished when the next line's first

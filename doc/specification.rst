@@ -249,7 +249,12 @@ core cannot tell from a sample in mid-line where in a line it is, since
 markers sit only on last samples.
 
 Settings are captured from the last completed settings transfer when an
-initialization for a frame start begins, and only then. A restart line
+initialization for a frame start begins, and only then. After a core reset
+that initialization is the INIT before SYNC, so the first coded frame uses the
+set captured there, and a set that arrives during SYNC takes effect at the
+following frame start. The new set reaches the lanes and the rate control one
+edge after the level update of the ended frame's last line, which therefore
+uses that frame's own BUDGET. A restart line
 within a frame uses the frame's settings. If the captured ENABLE is 0, the
 core enters IDLE after that frame's last line, and leaves it by INIT when a
 transfer with ENABLE = 1 arrives. It then codes the next sample as the start
@@ -273,23 +278,28 @@ gap before the next line:
 The chosen lane's line region becomes the previous line (see line buffer).
 The first three previous-line words of the next line are read during the gap.
 
-Cycle count of the gap, from the cycle in which the line's last sample is
-accepted (cycle 2,047 of a line without stalls):
+Cycle count of the gap, counted from the cycle G0 in which the line's last
+sample is taken (cycle 2,047 of a line without stalls):
 
-============================================= ========== =========
-step                                          cycles     ends at
-============================================= ========== =========
-last sample through stage 3 and its write     5          +5
-commit or initialization start                1          +6
-copy or write of 734 words, with the read     736        +742
-latency of two cycles
-previous-line prefetch (parallel with copy)   (12)
-next line's first band-0 sample may enter     1          +743
-============================================= ========== =========
+=============================================== ===========
+step                                            cycle
+=============================================== ===========
+last context write of the lanes                 G0 + 8
+commit drives the banks                         G0 + 10
+level update, region swap, new settings         G0 + 64
+previous-line prefetch of words 0 to 3          G0 + 65
+lane choice for the next line                   G0 + 68
+last word of an initialization                  G0 + 743
+last word of a copy (737 cycles, one register   G0 + 746
+between the lanes' read data and the writes)
+next line's first sample can be taken           G0 + 745 (initialization: G0 + 741)
+=============================================== ===========
 
-The next line may start 769 cycles after the last sample (cycle 2,816), so
-26 cycles are left. If a sample comes earlier, ``pix_ready`` stays low until
-the gap work is done.
+The next line's first sample may come 769 cycles after the last one (cycle
+2,816 of the line), so 24 cycles are spare after a copy and 28 after an
+initialization. If a sample comes earlier, it waits until the gap work is
+done. The copy's first write and the last line's context writes never meet,
+because the commit starts two cycles after the lanes' last write.
 
 Rate control
 ------------
@@ -377,9 +387,10 @@ macro and passes a two-word output stage to ``dl_data``, so ``dl_valid`` and
 A reset of either side (``rst_core_n`` or ``rst_dl_n``) resets both sides of
 the FIFO, each through its own synchronizer, so the FIFO is empty afterwards.
 While the write side is in reset, and after it up to the next line that
-starts a restart interval, the packer drops every word, and the event sets
-the sticky status bit OUTPUT_LOSS. The header of that restart line has its
-loss bit set. ``dl_valid`` stays low while the read side is in reset.
+starts a restart interval, the packer drops every word. After a reset of the
+downlink side this sets the sticky status bit OUTPUT_LOSS, and the header of
+that restart line has its loss bit set. A core reset empties the FIFO too,
+but it starts a new frame anyway, so it sets neither. ``dl_valid`` stays low while the read side is in reset.
 
 Register interface and crossings
 --------------------------------
@@ -469,7 +480,8 @@ pixel's four reconstructed bands, band k in bits 12k+11:12k, bits 63:48
 zero. One region is the previous line and each lane owns one of the others.
 Region r is accessed only in phase r, so a bank never sees two accesses in
 one cycle. After a core reset lane k owns region k and region 3 is the
-previous line. At each line end the chosen lane's region becomes the previous
+previous line. With two lanes the swaps only ever move regions 0, 1 and 3,
+and region 2 stays unused. At each line end the chosen lane's region becomes the previous
 line and the old previous region passes to that lane, a pointer swap and not
 a copy. Lanes write each pixel's word once its four bands are reconstructed.
 The previous line is read two pixels ahead of the pixel being coded.
