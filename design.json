@@ -91,7 +91,9 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/nlc_coder_func.sdc"
+   "constraints/nlc_coder_common.sdc",
+   "constraints/nlc_coder_func.sdc",
+   "constraints/nlc_coder_crossings.sdc"
   ]
  },
  "goal": {

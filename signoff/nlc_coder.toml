@@ -7,19 +7,28 @@ synth = "build/nlc_coder/1_synth.v"
 odb = "build/nlc_coder/6_final.odb"
 gds = "build/nlc_coder/6_final.gds"
 
+# The platform's copy of this view gives A_DOUT an unusable capacitance
+# limit, so the kit's own Liberty is named.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nlc_coder_func.sdc"]
+sdc = ["constraints/nlc_coder_common.sdc", "constraints/nlc_coder_func.sdc", "constraints/nlc_coder_crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nlc_coder_shift.sdc"]
+sdc = ["constraints/nlc_coder_common.sdc", "constraints/nlc_coder_shift.sdc", "constraints/nlc_coder_crossings.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops in synthesis and the chains are stitched by location after placement"
 
 [[coverage.exclude]]
 module = "nlc_lane"
