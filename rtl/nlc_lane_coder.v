@@ -78,16 +78,20 @@ module nlc_lane_coder (
     wire sample_clk;
     wire code_clk;
 
+    // Gates in front of registers with an asynchronous reset also open
+    // during reset. A simulator gives no reset edge when reset is low from
+    // time zero, so a register whose clock stays stopped would keep its
+    // start value.
     nlc_clock_gate sample_gate (
         .clk         (clk),
-        .enable      (valid),
+        .enable      (valid | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (sample_clk)
     );
 
     nlc_clock_gate code_gate (
         .clk         (clk),
-        .enable      (valid_s5),
+        .enable      (valid_s5 | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (code_clk)
     );

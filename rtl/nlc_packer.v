@@ -113,9 +113,13 @@ module nlc_packer (
             reg  [29:0] bits;
             reg  [4:0]  bit_count;
 
+            // Gates in front of registers with an asynchronous reset also
+            // open during reset. A simulator gives no reset edge when reset
+            // is low from time zero, so a register whose clock stays stopped
+            // would keep its start value.
             nlc_clock_gate gate (
                 .clk         (clk),
-                .enable      (code_hit | flush_hit),
+                .enable      (code_hit | flush_hit | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (band_clk)
             );
@@ -219,7 +223,7 @@ module nlc_packer (
 
     nlc_clock_gate out_gate (
         .clk         (clk),
-        .enable      (pop),
+        .enable      (pop | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );

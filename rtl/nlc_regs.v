@@ -231,9 +231,13 @@ module nlc_regs (
         end
     end
 
+    // Gates in front of registers with an asynchronous reset also open
+    // during reset. A simulator gives no reset edge when reset is low from
+    // time zero, so a register whose clock stays stopped would keep its
+    // start value.
     nlc_clock_gate held_gate (
         .clk         (clk_core),
-        .enable      (settings_capture),
+        .enable      (settings_capture | ~rst_core_n),
         .test_enable (scan_en),
         .gated_clk   (held_clk)
     );
@@ -272,7 +276,7 @@ module nlc_regs (
 
     nlc_clock_gate latest_gate (
         .clk         (clk_core),
-        .enable      (status_update),
+        .enable      (status_update | ~rst_core_n),
         .test_enable (scan_en),
         .gated_clk   (latest_clk)
     );
@@ -372,7 +376,7 @@ module nlc_regs (
 
     nlc_clock_gate report_gate (
         .clk         (clk_fabric),
-        .enable      (status_capture),
+        .enable      (status_capture | ~ahb_hresetn),
         .test_enable (scan_en),
         .gated_clk   (report_clk)
     );
