@@ -39,7 +39,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: all synth floorplan place cts route final check early bench picture ci clean FORCE
+.PHONY: all synth floorplan place cts route final check early model-test bench function picture ci clean FORCE
 
 all: place
 
@@ -94,16 +94,25 @@ check: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
 
-# Design files and the testbench, by the sign-off command
+# Reference model tests
+model-test:
+	python3 model/test_model.py
+
+# Design files, testbench, coverage and mutants, by the sign-off command
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Picture of the placed design
 picture: $(BUILD)/3_place.odb
 	python3 scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png
 
 # What runs on every landing
-ci: bench check early
+ci: model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
+
+include flow/sky130/sky130.mk
 
 clean:
 	rm -rf $(BUILD)
