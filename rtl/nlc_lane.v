@@ -137,6 +137,9 @@ module nlc_lane #(
 
     // Stage N: input registers, D1 and D2
 
+    // run state of each band
+    reg [3:0] run_flag;
+
     reg        valid_n;
     reg [1:0]  phase_n;
     reg [11:0] x_n;
@@ -185,12 +188,38 @@ module nlc_lane #(
         .level    (level2)
     );
 
-    // partial context 81 Q1 + 9 Q2
-    wire signed [6:0] level12 = 7'sd9 * level1 + $signed({{3{level2[3]}}, level2});
-    wire signed [9:0] partial = 10'sd9 * level12;
-    wire partial_negative = partial[9];
-    wire [8:0] partial_magnitude = partial_negative ? -partial[8:0] : partial[8:0];
-    wire partial_zero = (level1 == 4'sd0) && (level2 == 4'sd0);
+    // Partial context 81 Q1 + 9 Q2. Its sign is that of the first non-zero level, so the magnitude
+    // is taken from two small tables and one adder instead of two multiplies and a negation.
+    wire level1_zero = (level1 == 4'sd0);
+    wire partial_negative = level1[3] | (level1_zero & level2[3]);
+    wire partial_zero = level1_zero && (level2 == 4'sd0);
+    wire [2:0] level1_magnitude = level1[3] ? -level1[2:0] : level1[2:0];
+    wire [3:0] level2_oriented = partial_negative ? -level2 : level2;
+    reg [8:0] partial_high;
+    reg [8:0] partial_low;
+
+    always @(*) begin
+        case (level1_magnitude)
+            3'd1: partial_high = 9'd81;
+            3'd2: partial_high = 9'd162;
+            3'd3: partial_high = 9'd243;
+            3'd4: partial_high = 9'd324;
+            default: partial_high = 9'd0;
+        endcase
+        case (level2_oriented)
+            4'b0001: partial_low = 9'd9;
+            4'b0010: partial_low = 9'd18;
+            4'b0011: partial_low = 9'd27;
+            4'b0100: partial_low = 9'd36;
+            4'b1111: partial_low = -9'd9;
+            4'b1110: partial_low = -9'd18;
+            4'b1101: partial_low = -9'd27;
+            4'b1100: partial_low = -9'd36;
+            default: partial_low = 9'd0;
+        endcase
+    end
+
+    wire [8:0] partial_magnitude = partial_high + partial_low;
 
     // error candidates that need no a
     wire [12:0] x_minus_b = {1'b0, x_n} - {1'b0, b_n};
@@ -206,6 +235,7 @@ module nlc_lane #(
     reg [8:0]  partial_magnitude_s0;
     reg        partial_negative_s0;
     reg        partial_zero_s0;
+    reg        run_active_s0;
     reg        c_ge_b_s0;
     reg        c_le_b_s0;
     reg [11:0] b_minus_c_s0;
@@ -218,11 +248,13 @@ module nlc_lane #(
             phase_s0 <= 2'd0;
             first_s0 <= 1'b0;
             last_s0 <= 1'b0;
+            run_active_s0 <= 1'b0;
         end else begin
             valid_s0 <= valid_n;
             phase_s0 <= phase_n;
             first_s0 <= first_n;
             last_s0 <= last_n;
+            run_active_s0 <= run_flag[phase_n] & ~first_n;
         end
     end
 
@@ -242,9 +274,11 @@ module nlc_lane #(
 
     // Stage 0: D3, context, run test, predictor, bank address
 
+    // The a register already holds b when the sample starts a line (see stage 3), so no select
+    // sits ahead of the compares here.
     reg [11:0] a_q;
 
-    wire [11:0] a_s0 = first_s0 ? b_s0 : a_q;
+    wire [11:0] a_s0 = a_q;
 
     wire signed [12:0] gradient3 = {1'b0, c_s0} - {1'b0, a_s0};
     wire signed [3:0] level3;
@@ -267,12 +301,11 @@ module nlc_lane #(
                            : partial_magnitude_s0 + level3_extended;
     assign sign_regular = partial_zero_s0 ? level3[3] : partial_negative_s0;
 
-    // run state of each band
-    reg [3:0] run_flag;
     reg [4:0] run_index [0:3];
     reg [8:0] run_count [0:3];
 
-    wire run_active = run_flag[phase_s0] & ~first_s0;
+    // The band's flag was last written four cycles back, so stage N reads it for this sample.
+    wire run_active = run_active_s0;
     wire [4:0] run_index_s0 = run_index[phase_s0];
     wire [8:0] run_count_s0 = run_active ? run_count[phase_s0] : 9'd0;
     wire run_mode = run_active | (partial_zero_s0 & level3_zero);
@@ -365,11 +398,6 @@ module nlc_lane #(
 
     // x - (a + b - c), modulo 2^13 like the other candidates
     wire [12:0] planar_error = x_plus_c_minus_b_s0 - {1'b0, a_s0};
-    wire [12:0] error_raw = ~valid_s0 ? 13'd0
-                          : predict_a ? x_minus_a
-                          : predict_b ? x_minus_b_s0
-                          : planar_error;
-    wire error_raw_negative = error_raw[12];
     wire [11:0] x_used = valid_s0 ? x_s0 : a_s0;
 
     reg        valid_s1;
@@ -380,8 +408,11 @@ module nlc_lane #(
     reg        interrupt_s1;
     reg        ri_type_s1;
     reg        sign_negative_s1;
-    reg        error_negative_s1;
-    reg [12:0] error_s1;
+    reg        predict_a_s1;
+    reg        predict_b_s1;
+    reg [12:0] x_minus_a_s1;
+    reg [12:0] x_minus_b_s1;
+    reg [12:0] planar_error_s1;
     reg [11:0] x_s1;
     reg [11:0] predictor_s1;
     reg [8:0]  context_s1;
@@ -410,8 +441,11 @@ module nlc_lane #(
     always @(posedge clk) begin
         ri_type_s1 <= ri_type;
         sign_negative_s1 <= sign_negative_s0;
-        error_negative_s1 <= error_raw_negative ^ sign_negative_s0;
-        error_s1 <= error_raw;
+        predict_a_s1 <= predict_a;
+        predict_b_s1 <= predict_b;
+        x_minus_a_s1 <= x_minus_a;
+        x_minus_b_s1 <= x_minus_b_s0;
+        planar_error_s1 <= planar_error;
         x_s1 <= x_used;
         predictor_s1 <= predictor_s0;
         context_s1 <= context_s0;
@@ -422,23 +456,53 @@ module nlc_lane #(
 
     // Stage 1: bank read; the error without bias, split by the divisor
 
+    wire [12:0] error_s1 = ~valid_s1 ? 13'd0
+                         : predict_a_s1 ? x_minus_a_s1
+                         : predict_b_s1 ? x_minus_b_s1
+                         : planar_error_s1;
+    wire error_negative_s1 = error_s1[12] ^ sign_negative_s1;
+
+    // reciprocals of 2 NEAR + 1, registered behind the bound
+    reg [13:0] reciprocal;
+    reg [10:0] reciprocal_byte;
+
+    always @(posedge clk) begin
+        case (near_q)
+            3'd1: reciprocal <= 14'd10924;
+            3'd2: reciprocal <= 14'd6554;
+            3'd3: reciprocal <= 14'd4682;
+            3'd4: reciprocal <= 14'd3641;
+            3'd5: reciprocal <= 14'd2979;
+            3'd6: reciprocal <= 14'd2521;
+            3'd7: reciprocal <= 14'd2185;
+            default: reciprocal <= 14'd0;
+        endcase
+        case (near_q)
+            3'd1: reciprocal_byte <= 11'd1368;
+            3'd2: reciprocal_byte <= 11'd820;
+            3'd3: reciprocal_byte <= 11'd586;
+            3'd4: reciprocal_byte <= 11'd456;
+            3'd5: reciprocal_byte <= 11'd373;
+            3'd6: reciprocal_byte <= 11'd316;
+            default: reciprocal_byte <= 11'd274;
+        endcase
+    end
+
     wire [12:0] dividend;
     wire [12:0] quotient;
-    wire [3:0] remainder;
 
     nlc_lane_divide divide (
-        .near      (near_q),
-        .error     (error_s1),
-        .dividend  (dividend),
-        .quotient  (quotient),
-        .remainder (remainder)
+        .near       (near_q),
+        .reciprocal (reciprocal),
+        .error      (error_s1),
+        .dividend   (dividend),
+        .quotient   (quotient)
     );
 
-    // w = SIGN (x - Px) and w + NEAR = quotient_signed (2 NEAR + 1) + remainder_signed
-    wire [3:0] twice_near = {near_q, 1'b0};
-    wire [12:0] quotient_signed = error_negative_s1 ? -quotient : quotient;
-    wire [3:0] remainder_signed = error_negative_s1 ? twice_near - remainder : remainder;
-    wire [13:0] error_plus_near = error_negative_s1 ? {10'd0, twice_near} - {1'b0, dividend} : {1'b0, dividend};
+    // w = SIGN (x - Px), and w + NEAR as one sum. Stage 2 gives the quotient and remainder
+    // their sign, off the multiplier's path.
+    wire [13:0] error_oriented = {error_s1[12], error_s1} ^ {14{sign_negative_s1}};
+    wire [13:0] error_plus_near = error_oriented + {10'd0, near_q} + {13'd0, sign_negative_s1};
 
     // Px + SIGN C is clamped only near 0 or MAXVAL. The clamped prediction is then Px + SIGN
     // C_clamp, so C_clamp takes the place of C and is divided here, ahead of the bank data.
@@ -453,10 +517,11 @@ module nlc_lane #(
     wire [3:0] clamp_remainder;
 
     nlc_lane_divide_byte clamp_divide (
-        .near      (near_q),
-        .dividend  ({~clamp_bias[7], clamp_bias[6:0]}),
-        .quotient  (clamp_quotient),
-        .remainder (clamp_remainder)
+        .near       (near_q),
+        .reciprocal (reciprocal_byte),
+        .dividend   ({~clamp_bias[7], clamp_bias[6:0]}),
+        .quotient   (clamp_quotient),
+        .remainder  (clamp_remainder)
     );
 
     reg        valid_s2;
@@ -467,8 +532,9 @@ module nlc_lane #(
     reg        interrupt_s2;
     reg        ri_type_s2;
     reg        sign_negative_s2;
+    reg        error_negative_s2;
     reg [12:0] quotient_s2;
-    reg [3:0]  remainder_s2;
+    reg [3:0]  dividend_low_s2;
     reg [13:0] error_plus_near_s2;
     reg signed [8:0] clamp_bias_s2;
     reg        clamp_above_s2;
@@ -501,8 +567,9 @@ module nlc_lane #(
     always @(posedge clk) begin
         ri_type_s2 <= ri_type_s1;
         sign_negative_s2 <= sign_negative_s1;
-        quotient_s2 <= quotient_signed;
-        remainder_s2 <= remainder_signed;
+        error_negative_s2 <= error_negative_s1;
+        quotient_s2 <= quotient;
+        dividend_low_s2 <= dividend[3:0];
         error_plus_near_s2 <= error_plus_near;
         clamp_bias_s2 <= clamp_bias_saturated;
         clamp_above_s2 <= clamp_above;
@@ -570,16 +637,23 @@ module nlc_lane #(
     wire [3:0] bias_remainder;
 
     nlc_lane_divide_byte bias_divide (
-        .near      (near_q),
-        .dividend  ({~bias[7], bias[6:0]}),
-        .quotient  (bias_quotient),
-        .remainder (bias_remainder)
+        .near       (near_q),
+        .reciprocal (reciprocal_byte),
+        .dividend   ({~bias[7], bias[6:0]}),
+        .quotient   (bias_quotient),
+        .remainder  (bias_remainder)
     );
 
-    wire [4:0] remainder_offset = {1'b0, remainder_s2} + {1'b0, offset_remainder};
+    // w + NEAR = quotient_signed (2 NEAR + 1) + remainder_signed. The remainder of the stage-1
+    // division is formed here, below 15 so in four bits, to keep it off the multiplier's path.
+    wire [3:0] twice_near = {near_q, 1'b0};
+    wire [3:0] remainder_s2 = dividend_low_s2 - quotient_s2[3:0] * divisor;
+    wire [13:0] quotient_flipped = {1'b0, quotient_s2} ^ {14{error_negative_s2}};
+    wire [3:0] remainder_signed = error_negative_s2 ? twice_near - remainder_s2 : remainder_s2;
+    wire [4:0] remainder_offset = {1'b0, remainder_signed} + {1'b0, offset_remainder};
     wire offset_carry = (remainder_offset >= {1'b0, divisor});
     wire [3:0] remainder_shifted = offset_carry ? remainder_offset[3:0] - divisor : remainder_offset[3:0];
-    wire [13:0] quotient_shifted = {quotient_s2[12], quotient_s2} + {6'd0, offset_quotient} + {13'd0, offset_carry};
+    wire [13:0] quotient_shifted = quotient_flipped + {6'd0, offset_quotient} + {13'd0, error_negative_s2} + {13'd0, offset_carry};
 
     wire signed [8:0] bias_extended = {bias[7], bias};
     wire clamp = regular_s2 & (clamp_above_s2 ? (bias_extended > clamp_bias_s2) : (bias_extended < clamp_bias_s2));
@@ -598,6 +672,8 @@ module nlc_lane #(
     wire [7:0] used_bias = clamp ? clamp_bias_s2[7:0] : bias;
     wire [13:0] error_minus_bias = error_plus_near_s2 - {{6{used_bias[7]}}, used_bias};
     wire [17:0] a_adjusted = a_old - {17'd0, interrupt_s2 & ri_type_s2};
+    wire reset_hit = (n_old == 7'd64);
+    wire [6:0] n_new = (reset_hit ? 7'd32 : n_old) + 7'd1;
 
     reg        valid_s3;
     reg [1:0]  phase_s3;
@@ -615,6 +691,8 @@ module nlc_lane #(
     reg [6:0]  b_old_s3;
     reg [7:0]  c_old_s3;
     reg [6:0]  n_old_s3;
+    reg        reset_hit_s3;
+    reg [6:0]  n_new_s3;
     reg [11:0] x_s3;
     reg [8:0]  context_s3;
     reg        run_one_s3;
@@ -650,6 +728,8 @@ module nlc_lane #(
         b_old_s3 <= b_old;
         c_old_s3 <= c_old;
         n_old_s3 <= n_old;
+        reset_hit_s3 <= reset_hit;
+        n_new_s3 <= n_new;
         x_s3 <= x_s2;
         context_s3 <= context_s2;
         run_one_s3 <= run_one_s2;
@@ -664,8 +744,12 @@ module nlc_lane #(
     wire signed [13:0] recon_raw = $signed({2'b00, x_s3}) + (sign_negative_s3 ? -recon_offset : recon_offset);
     wire [11:0] recon = recon_raw[13] ? 12'd0 : recon_raw[12] ? 12'd4095 : recon_raw[11:0];
 
+    // A sample that starts a line takes b as its a.
+    reg [11:0] recon_q;
+
     always @(posedge clk) begin
-        a_q <= recon;
+        a_q <= first_n ? b_n : recon;
+        recon_q <= recon;
     end
 
     // The quantized error is error_pending_s3 - borrow_s3. Each compare and each sum is made
@@ -683,18 +767,16 @@ module nlc_lane #(
 
     wire [11:0] error_absolute = error_reduced_negative ? -error_reduced[11:0] : error_reduced[11:0];
 
-    wire reset_hit = (n_old_s3 == 7'd64);
     wire [17:0] a_sum = a_adjusted_s3 + {6'd0, error_absolute};
-    wire [17:0] a_new = reset_hit ? {1'b0, a_sum[17:1]} : a_sum;
-    wire [6:0] n_new = (reset_hit ? 7'd32 : n_old_s3) + 7'd1;
+    wire [17:0] a_new = reset_hit_s3 ? {1'b0, a_sum[17:1]} : a_sum;
 
     // B + Errval (2 NEAR + 1), with Errval (2 NEAR + 1) = w + NEAR - C - residue before the reduction
     wire [13:0] bias_base = {{7{b_old_s3[6]}}, b_old_s3} + error_minus_bias_s3 - {10'd0, residue_s3};
     wire [13:0] bias_raised_sum = bias_base + range_times_divisor;
     wire [13:0] bias_lowered_sum = bias_base - range_times_divisor;
     wire signed [13:0] bias_sum = wrap_up ? bias_raised_sum : wrap_down ? bias_lowered_sum : bias_base;
-    wire signed [13:0] bias_halved = reset_hit ? (bias_sum >>> 1) : bias_sum;
-    wire signed [13:0] n_new_extended = {7'd0, n_new};
+    wire signed [13:0] bias_halved = reset_hit_s3 ? (bias_sum >>> 1) : bias_sum;
+    wire signed [13:0] n_new_extended = {7'd0, n_new_s3};
     wire signed [13:0] bias_plus_n = bias_halved + n_new_extended;
     wire signed [13:0] bias_minus_n = bias_halved - n_new_extended;
     wire bias_low = (bias_plus_n <= 14'sd0);
@@ -709,9 +791,9 @@ module nlc_lane #(
 
     // Nn of the run-interruption contexts sits in the B field
     wire [6:0] nn_sum = b_old_s3 + {6'd0, error_reduced_negative};
-    wire [6:0] nn_new = reset_hit ? {1'b0, nn_sum[6:1]} : nn_sum;
+    wire [6:0] nn_new = reset_hit_s3 ? {1'b0, nn_sum[6:1]} : nn_sum;
 
-    wire [39:0] update_word = interrupt_s3 ? {n_new, 8'd0, nn_new, a_new} : {n_new, c_new, b_new, a_new};
+    wire [39:0] update_word = interrupt_s3 ? {n_new_s3, 8'd0, nn_new, a_new} : {n_new_s3, c_new, b_new, a_new};
     wire write_s3 = regular_s3 | interrupt_s3;
 
     // k from A (A + N/2 for RItype 1), before the update
@@ -824,7 +906,7 @@ module nlc_lane #(
 
     assign recon_valid = valid_s4;
     assign recon_band = phase_s4;
-    assign recon_value = a_q;
+    assign recon_value = recon_q;
     assign recon_last = last_s4;
 
     nlc_lane_coder coder (
