@@ -2,9 +2,14 @@ include = "signoff/nlc_coder.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D stage=3_place judges the logic of the placed database while the
+# layout is not finished
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/nlc_coder/1_synth.v"
-odb = "build/nlc_coder/6_final.odb"
+odb = "build/nlc_coder/$stage.odb"
 gds = "build/nlc_coder/6_final.gds"
 
 # The platform's copy of this view gives A_DOUT an unusable capacitance
@@ -44,3 +49,44 @@ reason = "no input leads to an unused state code"
 module = "nlc_commit"
 text = ["if (step != 10'd1023)"]
 reason = "busy falls at the last step of a copy or an initialization, far below 1023, so the step counter never saturates while busy"
+
+# Netlist structure
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field at these bits and the identifier has 0 there, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave treats SEQ like NONSEQ, and no writable field lies above bit 19"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["output_fifo.pointer_sync[*].read_to_write.d_reg", "output_fifo.pointer_sync[*].write_to_read.d_reg", "registers.core_wants_reg", "registers.settings_ack_reg", "registers.settings_request_reg", "registers.status_ack_reg", "registers.status_request_reg"]
+reason = "FIFO pointers in Gray code, one bit a synchronizer; request and acknowledge levels of the four-phase settings and status handshakes, and the core's request for the settings after its reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "the core reset asserts at once and is released through a two-flop synchronizer in the core domain, and through the FIFO's own synchronizers in both of its domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dl_n"]
+reason = "the downlink reset resets both sides of the FIFO, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.shadow_*"]
+reason = "the shadow set stays unchanged from APPLY until the core's acknowledge returns, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.hold_*"]
+reason = "the status hold set stays unchanged from the core's request until the fabric's acknowledge returns, and the fabric takes it only on the synchronized request"
