@@ -532,3 +532,65 @@ nlc_reset_sync          ``clk``, ``reset_in_n``, ``scan_mode``, ``reset_out_n``:
                         asserts at once, releases after two edges, passes
                         ``reset_in_n`` in scan mode
 ======================= ==============================================================
+
+Floorplan
+---------
+
+The block is a rectangle at 3:2, sized so that the standard cells and the
+macros fill 54% of the core. The seven macros take 1.85 mm² whatever the
+outline:
+
+============================ ===== ======================= ==============
+macro                        count size (um)               area (um²)
+============================ ===== ======================= ==============
+RM_IHPSG13_1P_1024x64_c2_bm_bist 6 784.48 x 336.46         1,583,677
+RM_IHPSG13_2P_1024x32_c2_bm_bist 1 685.49 x 385.37         264,167
+============================ ===== ======================= ==============
+
+The synthesized cells of the frozen RTL, with scan flip-flops and without
+the buffers that mapping leaves, take 642,963 um². We allow 32% on top for
+the tie cells of the flip-flops without reset, the placement buffers and the
+clock tree with its hold repair, which gives 848,711 um² of cells. The core
+is then (848,711 + 1,847,844) / 0.54 = 4,993,621 um², which is
+2,738.88 x 1,825.74 um at 3:2 on the row and site grid (3.78 and 0.48 um),
+and the die adds 10 um all round (2,759.04 x 1,848.42 um). The tree measured
+after placement added 25% rather than 32%, and the placed design stands at
+53% before routing.
+
+The macros sit in three tiers, south to north:
+
+============== ============ ===================================================
+band           height (um)  contents
+============== ============ ===================================================
+south strip    60.5         AHB slave, registers, crossings; AHB, status and
+                            scan pins on the south edge
+tier S         336.5        bank O of lanes 0 and 1, pins up (MX)
+lane channel   340.2        each lane's logic between its bank E and bank O
+tier U         336.5        bank E of lanes 0 and 1, pins down (R0)
+shared channel 366.8        input stage, line-buffer control and broadcast,
+                            rate control, packer and skid buffer, FIFO write
+                            and read sides; pixel pins west, downlink pins east
+tier N         385.4        line bank A (west), line bank B (middle), FIFO
+                            (east), pins down (R0)
+============== ============ ===================================================
+
+The macro rows take 1,058 um of the height, and the south strip and the two
+channels share the rest in proportion to the cell area of the units placed
+in them, with at least 60 um for the south strip. The lanes stand in two
+columns of 784.5 um with three gaps of 390 um, at the edges and between
+them, through which the buses between the channels run. The north tier has
+four gaps of 121 um. Rows stop 10 um short of every macro, and the pin edge
+of each macro keeps 20 um free for the escape of its bus pins.
+
+The pixel and downlink pins sit on the west and east edges between tier U
+and tier N, facing the shared channel, with ``clk_core`` and ``rst_core_n``
+on the west and ``clk_dl`` and ``rst_dl_n`` on the east. ``clk_fabric``
+and the AHB, status and scan pins spread along the south edge under the
+register strip. Signals route on Metal2 to TopMetal1. Nothing is drawn on
+TopMetal2, which belongs to the chip.
+
+The power grid has Metal1 followpins on every row and TopMetal1 stripes,
+2.2 um wide at a 75.6 um pitch over the whole core, which carry the block's
+supply pins. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch
+cross the macro's Metal4 VDD!, VDDARRAY! and VSS! stripes and join the
+TopMetal1 stripes. VDDARRAY! is joined to VDD.
