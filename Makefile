@@ -7,7 +7,7 @@ DESIGN := nlc_coder
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-THREADS := 4
+THREADS := 8
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -24,9 +24,17 @@ SYNTH_IN := $(RTL) $(SETUP) flow/nlc_coder/synth.tcl flow/nlc_coder/abc.script f
 FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 	flow/nlc_coder/floorplan.tcl flow/nlc_coder/pdn.tcl
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl
-CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl
-ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl
-FINAL_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/final.tcl
+CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
+ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl
+# The timing ECO runs between routing and the final database; ECO=0 leaves it out.
+ECO := 0
+ifeq ($(ECO),1)
+ROUTED := $(BUILD)/5_eco.odb
+else
+ROUTED := $(BUILD)/5_route.odb
+endif
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
+FINAL_IN := $(ROUTED) $(SETUP) $(SDC) flow/nlc_coder/final.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
 
 # Runs a stage, logging it and its wall time
 define run_stage
@@ -39,7 +47,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: all synth floorplan place cts route final check early model-test bench function picture ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff check early model-test bench function picture ci clean FORCE
 
 all: place
 
@@ -48,7 +56,15 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+# Hand-off views, one session for each corner
+views: $(BUILD)/6_final.odb
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/nlc_coder/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 FORCE:
 
@@ -62,7 +78,9 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(CTS_IN)
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(ROUTE_IN)
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_IN)
+$(STAMPS)/final: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(FINAL_IN)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -83,8 +101,67 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/nlc_coder/route.tcl)
 
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(call run_stage,5_extract,$(OPENROAD) flow/nlc_coder/extract.tcl)
+	$(call run_stage,5_eco,$(OPENROAD) flow/nlc_coder/eco.tcl)
+
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run_stage,6_final,$(OPENROAD) flow/nlc_coder/final.tcl)
+	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) flow/nlc_coder/final.tcl)
+
+# GDS, streamed from the final DEF with the kit's layer map and the cells'
+# and SRAMs' own layouts. KLayout finds the LEF files relative to the DEF's
+# folder, so its technology file is written there.
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(KIT_SRAM)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_SRAM)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+KIT_GDS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(KIT_SRAM)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_SRAM)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+# Bit-cell kit cells that the SRAM layouts leave empty
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/klayout.lyt: $(KIT_PLATFORM)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEF) --reference-dir $(BUILD) --map-files $(KIT_PLATFORM)/sg13g2.map
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# clk_core insertion delay of the final database
+insertion: $(BUILD)/6_final.odb
+	$(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
+# The sign-off command on the final layout, and the project's own checks
+# while it runs. Every check runs, and the target fails at the end if any of
+# them failed.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_THREADS := 4
+CHECKS := build/checks
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOGS) $(CHECKS)
+	@failed=; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
+	$(OPENROAD) scripts/insertion_delay.tcl > $(LOGS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
+	tail -n 1 $(LOGS)/insertion_delay.log; \
+	$(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
+	tail -n 1 $(LOGS)/check_placed.log; \
+	scripts/reset_sim --netlist $(BUILD)/6_final.v --out $(CHECKS)/reset_sim_final > $(LOGS)/reset_sim.log 2>&1 || failed="$$failed reset_sim"; \
+	tail -n 1 $(LOGS)/reset_sim.log; \
+	$(MAKE) -s -f flow/sky130/sky130.mk check-port-table IHP_NETLIST=$(BUILD)/6_final.v > $(LOGS)/check_port_table.log 2>&1 || failed="$$failed check_port_table"; \
+	tail -n 1 $(LOGS)/check_port_table.log; \
+	$(MAKE) -s -f flow/sky130/sky130.mk sky130-workload > $(LOGS)/sky130_workload.log 2>&1 || failed="$$failed sky130_workload"; \
+	tail -n 1 $(LOGS)/sky130_workload.log; \
+	scripts/scan_flush --netlist $(BUILD)/6_final.v --report $(BUILD)/reports/scan_chains.rpt \
+		--out $(CHECKS)/scan_flush_final > $(LOGS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
+	tail -n 1 $(LOGS)/scan_flush.log; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -n 1 $(LOGS)/signoff.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # Floorplan, scan and settings check of the placed design
 check: $(BUILD)/3_place.odb
@@ -105,14 +182,18 @@ bench:
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Picture of the placed design
+# Pictures of the placed and the routed design
 picture: $(BUILD)/3_place.odb
 	python3 scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png
+
+picture_routed: $(BUILD)/6_final.odb
+	python3 scripts/layout_picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
 
 # What runs on every landing
 ci: model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
 
 include flow/sky130/sky130.mk
+include flow/nlc_coder/scan_flush.mk
 
 clean:
 	rm -rf $(BUILD)

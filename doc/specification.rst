@@ -21,6 +21,9 @@ regular and run-mode steps of "FPGA Implementation of JPEG-LS Remote Sensing
 Image Coding Algorithm" (section "Realization Principle") agree with ours,
 but its state machines are not our architecture.
 
+The RTL was frozen at commit 8a9c103. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 The top parameter ``LANES`` sets the number of lanes (2 or 3). The value in
 use is 2, chosen at the first synthesis: three lanes gave about 44,000 cells
 against the 32,000 planned, two about 34,000 (see runs/sizing.rst).
@@ -485,6 +488,37 @@ and region 2 stays unused. At each line end the chosen lane's region becomes the
 line and the old previous region passes to that lane, a pointer swap and not
 a copy. Lanes write each pixel's word once its four bands are reconstructed.
 The previous line is read two pixels ahead of the pixel being coded.
+
+Clock tree
+----------
+
+``clk_core`` enters on the west edge at the shared channel and must reach
+every register and every SRAM clock pin within 2.7 ns at the slow corner,
+which matches the tap deserializer's own insertion. The tree builder left to
+itself takes the 88 clock gates and the seven SRAM clock pins as one set of
+sinks, balances the registers to them and leaves the 1.5 mm from the pin to
+its root unbuffered. That gave 4.1 ns, with the SRAMs the latest sinks. The
+tree is therefore built in steps:
+
+1. The SRAM clock pins are taken off ``clk_core`` before the tree is built.
+2. The register tree is built with clusters of at most eight sinks (the
+   kit's fanout limit), buffers about 200 um apart and the clock wires
+   estimated and routed on Metal4 and above. Trunk nets get double spacing.
+3. The long wire from the pin to the root is buffered afterwards.
+4. Each SRAM clock pin is hung on the ungated tree through a buffer of its
+   own, fed from the tree net within 400 um whose arrival comes nearest to
+   0.2 ns ahead of the registers' mean. The macros are clocked early on
+   purpose, because their read path (7.3 to 7.5 ns from clock to data)
+   binds, while their address and write data have slack. A larger lead made
+   the banks' write data, which comes from the end of the lane's loop, miss
+   setup.
+
+``clk_fabric`` and ``clk_dl`` drive few registers near their own edges and
+use the tree builder's default with the same fanout limit. After the tree
+the constraints are read again, so that the port budgets count from the
+propagated mean arrival, and setup and hold are repaired at both corners.
+The insertion script (scripts/insertion_delay.tcl) reports the latency to
+every sink and fails above 2.7 ns.
 
 Unit boundaries
 ---------------

@@ -1,22 +1,131 @@
 # nlc_coder clock trees, then setup and hold repair against the propagated clocks
 source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
+source flow/nlc_coder/report.tcl
 stage_start cts
 
 read_views [list $sram_single $sram_dual] {slow fast}
 read_db $build/3_place.odb
 read_constraints $sdc_func
 source $kit_rc_script
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $kit_dont_use
 
+# Clock nets run on Metal4 and above, and are estimated there. Below Metal4
+# only the pin escapes remain.
+set clock_route_layers Metal4-TopMetal1
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# SRAM clock pins off the tree
+# The tree builder puts the SRAMs on one tree with the clock gates and
+# balances it against the registers, which clocked the SRAMs up to 1.5 ns
+# after the registers. The pins are taken off clk_core here and hung on the
+# built tree below, a little ahead of the registers, which gives the read
+# path room.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+
 # Trees
-# The kit's fanout limit of 8 holds on clock nets too, so leaves take at most
-# eight sinks and the buffers are the larger ones.
+# The kit's fanout limit of 8 holds on clock nets too, so leaves and clock
+# gate clusters take at most eight sinks. With buffers 200 um apart on the
+# H-tree the gated and ungated registers arrived within 0.25 ns of each
+# other, where 600 um split them 0.75 ns apart.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -balance_levels
+    -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter 200 \
+    -distance_between_buffers 200
+
+# The tree's root stands at the middle of its sinks, about 1.5 mm from the
+# clk_core pin on the west edge. That wire is buffered here, since the input
+# driver alone took 2.3 ns over it.
+repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins on the tree
+# Each pin gets a buffer of its own beside it, fed from the buffer of the
+# ungated clk_core tree within 400 um whose output arrives nearest to 0.2 ns
+# before the registers' mean, among those with room under the fanout limit.
+# The lead is small because the banks' write data comes from the context
+# update at the end of the lane's loop: 0.8 ns of lead failed it by 0.1 ns.
+set sram_lead 0.2
+set sram_reach 400.0
+set sram_buffer sg13g2_buf_8
+set sram_buffer_delay 0.15
+set dbu [$block getDbUnitsPerMicron]
+set total 0.0
+set registers [all_registers -clock clk_core -clock_pins]
+foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set sram_target [expr {$total / [llength $registers] - $sram_lead - $sram_buffer_delay}]
+
+# Buffers of the ungated tree, from the clock pin through buffers alone
+set tree_buffers {}
+set nets [list [$block findNet clk_core]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        # The tree builder's dummy loads drive nothing.
+        set output [$inst findITerm X]
+        set next [$output getNet]
+        if {$next eq "NULL"} continue
+        lappend nets $next
+        lassign [$output getAvgXY] found bx by
+        set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        lappend tree_buffers [list $next $arrival $bx $by]
+    }
+}
+
+set index 0
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost 1e9
+    foreach candidate $tree_buffers {
+        lassign $candidate net arrival bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        if {$distance > $sram_reach || [llength [$net getITerms]] > 8} continue
+        set cost [expr {abs($arrival - $sram_target)}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        stage_fail "no tree buffer within $sram_reach um of [$inst getName]"
+    }
+    # The buffer stands just outside the pin edge's keep-out.
+    set box [$inst getBBox]
+    set step [expr {round(($macro_halo_pins + 5.0) * $dbu)}]
+    if {[$inst getOrient] eq "MX"} {
+        set buffer_y [expr {([$box yMax] + $step) / double($dbu)}]
+    } else {
+        set buffer_y [expr {([$box yMin] - $step) / double($dbu) - 4.0}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($buffer_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s fed from %s" [$inst getName] [[$iterm getMTerm] getName] [$best getName]]
+    incr index
+}
 global_connect
 detailed_placement
 write_db $build/4_1_tree.odb
@@ -27,8 +136,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_corner_slack $build/reports/cts_tree.slack.rpt
 
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Setup reads about 0.9 ns worse at global route than here, and a repair at
+# global route did not finish one pass in 9 minutes, so setup is repaired
+# here with a margin of 0.4 ns, which gained 0.33 ns at global route.
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
@@ -38,16 +151,9 @@ check_supplies
 estimate_parasitics -placement
 check_constraints
 report_clock_slack $build/reports/cts.slack.rpt
-report_clock_skew > $build/reports/cts.skew.rpt
-report_clock_latency > $build/reports/cts.latency.rpt
-set timing $build/reports/cts.timing.rpt
-file delete $timing
-foreach clock [sta::sort_by_name [all_clocks]] {
-    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 5 \
-        -fields {slew cap fanout} -digits 3 -corner slow >> $timing
-    report_checks -path_delay min -path_group [get_name $clock] -group_path_count 5 \
-        -digits 3 -corner fast >> $timing
-}
+report_corner_slack $build/reports/cts.corners.rpt
+report_worst_paths $build/reports/cts.timing.rpt
+report_sram_paths $build/reports/cts.sram.rpt
 report_design_area
 
 save_stage 4_cts

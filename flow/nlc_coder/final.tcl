@@ -1,17 +1,41 @@
-# nlc_coder final database: fill, netlist and views for sign-off
+# nlc_coder final database, netlist, parasitics and timing at both corners
 source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
+source flow/nlc_coder/report.tcl
+source flow/nlc_coder/names.tcl
 stage_start final
 
+# The routed database, or the timing ECO's when the Makefile runs one
+set routed $build/5_route.odb
+if {[info exists ::env(ROUTED_DATABASE)]} {
+    set routed $::env(ROUTED_DATABASE)
+}
 read_views [list $sram_single $sram_dual] {slow fast}
-read_db $build/5_route.odb
-
-# Fill cells only, since the kit's decap cells break rule M1.b
-filler_placement $fill_cells
+read_db $routed
 global_connect
-check_placement -verbose
-check_supplies
 
-write_verilog $build/6_final.v
+rename_cells_like_nets
+
+# The database and the DEF are written ahead of the extraction, which drops
+# the router's patches.
+write_verilog -remove_cells $fill_cells $build/6_final.v
 write_def $build/6_final.def
-save_stage 6_final
+write_db $build/6_final.odb
+
+# Parasitics from the flow platform's extraction rules, one set for both corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+check_constraints
+report_clock_slack $build/reports/final.slack.rpt
+report_corner_slack $build/reports/final.corners.rpt
+report_worst_paths $build/reports/final.timing.rpt
+report_design_area
+
+puts [format "%s done in %.0f s" $::stage [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]

@@ -1,6 +1,7 @@
-# nlc_coder routing: global route, antenna repair, detailed route
+# nlc_coder routing: global route, antenna repair, fill, detailed route
 source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
+source flow/nlc_coder/report.tcl
 stage_start route
 
 read_views [list $sram_single $sram_dual] {slow fast}
@@ -9,7 +10,40 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 source $kit_rc_script
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set clock_route_layers Metal4-TopMetal1
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+
+# Clock trunk rule
+# Nets of the tree that drive only other tree buffers get twice the spacing
+# on every layer, so the trunk sees less coupling. Leaf nets keep the default
+# rule, since their pins sit in crowded rows.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+            set trunk 0
+        }
+    }
+    if {$trunk && $loads > 0} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+puts "clock trunk rule on $trunk_nets nets"
 
 # Global route
 foreach {layer adjustment} $route_adjustments {
@@ -20,13 +54,23 @@ write_db $build/5_1_global.odb
 
 estimate_parasitics -global_routing
 report_clock_slack $build/reports/groute.slack.rpt
+report_corner_slack $build/reports/groute.corners.rpt
+report_worst_paths $build/reports/groute.timing.rpt
 
-# Antennas, then the detailed route
+# Antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_antennas -report_file $build/reports/groute.antenna.rpt
 global_connect
-detailed_placement
-detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $grid_top_layer -droute_end_iter 64 -verbose 1
+
+# Fill goes in ahead of the detailed route, where it routes clean. Plain fill
+# cells only, since the kit's decap cells break rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# Detailed route
+detailed_route -output_drc $build/reports/route.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/route.antenna.rpt
 
 save_stage 5_route

@@ -1,0 +1,8 @@
+run,commit,flow changes uncommitted,stage reached,WNS setup slow (ns),TNS setup slow (ns),WNS hold fast (ns),overflow,DRC count,area (um2),record
+place-2,230638d,no,placement,-0.369,-4.763,,,,,sizing.rst
+cts-stock,197a79a,yes,clock tree,-0.227,-1.589,-0.305,,,2700287,cts-1.rst
+cts-1,8a9c103,yes,clock tree,0.109,0.000,0.051,,,2649950,cts-1.rst
+route-1 global,7d4f2b4,yes,global route,-0.547,-21.138,-0.055,0,,2650165,route-1.rst
+route-1 final,7d4f2b4,yes,GDS (extracted),0.378,0.000,-0.035,0,0,2650355,route-1.rst
+signoff-1,7d4f2b4,yes,GDS (sign-off extraction),-0.031,-0.031,-0.057,0,0 (router); KLayout see signoff-1,2650355,signoff-1.rst
+place-3,8a9c103,no,placement,0.184,0.000,,,,,route-1.rst
