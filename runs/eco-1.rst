@@ -66,3 +66,32 @@ Attempts
    once more, up to three times. The first try of this stopped on a name
    lookup (the log gives the database's escaped names, which the script had
    unescaped: ``invalid command name "NULL"``); that is fixed.
+
+State
+-----
+
+None of the attempts has reached a routed database yet, so the ECO is not in
+the build (``ECO := 0`` in the Makefile) and route-1's database is the one
+signed off. The fifth attempt, with the retry, took the wires off the two
+nets (``line_buffer.bank_b.write_data[34]`` and
+``lane[1].coder.n_new_extended[6]``) and was stopped in its second detailed
+route: the incremental global route of the retry, given no report file,
+wrote its congestion report (horizontal congestion among the packer's skid
+nets) into the checkout under a garbled name. The retry now names the
+report. What the third attempt's repair gave,
+judged against the nominal extraction before routing:
+
+================================ ================== ==================================
+figure                           route-1            ECO, before its reroute
+================================ ================== ==================================
+clock nets over fanout 8         6                  0 (each split into two groups)
+hold WNS, slow / fast            -0.106 / -0.035 ns +0.100 ns (290 hold buffers)
+setup WNS, slow                  +0.378 ns          +0.378 ns (nothing under 0.1 ns)
+antenna nets at global route     7 after routing    7, then 0 after 12 diodes
+================================ ================== ==================================
+
+Sign-off's one setup miss (-0.031 ns at lane 0 bank O ``A_DIN[17]``) reads
+above 0.1 ns with the nominal extraction, so a setup margin of 0.1 ns does
+not reach it. That path starts at ``bias_divide.divisor[1]_reg`` and ends at
+an SRAM clocked 0.36 ns ahead of the register, so the next step is a smaller
+lead for the lane banks (``sram_lead``) or a setup margin of 0.2 ns.

@@ -68,3 +68,12 @@ constrained PASS
 sdc         PASS
 lvs         PASS     11 of 11, SRAMs as black boxes
 =========== ======== =========================================================
+
+Still running when this record was written (75 minutes in): drc (the
+kit's main deck in tiles, and two of the six extra rule sets; sets 1, 2
+and 5 ended with 0 errors), then rtl, gatesim, mutants, macros, ir and
+record. The verdict line and ``runs/signoff.csv`` (``--record``) come at
+the end of ``build/nlc_coder/logs/signoff.log``.
+
+Unchecked here: the KLayout DRC result of the main deck, gate simulation of
+the final netlist, static IR drop.

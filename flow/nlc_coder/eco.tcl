@@ -164,7 +164,8 @@ proc route_with_retries {drc_report} {
                 puts "eco: rerouting [$net getName] for $pin"
             }
         }
-        global_route -end_incremental
+        # Without a report file this call wrote its report under a garbled name.
+        global_route -end_incremental -congestion_report_file $::build/reports/eco.congestion_retry.rpt
     }
     error "detailed route failed three times"
 }

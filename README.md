@@ -10,32 +10,37 @@ fabric clock holds the settings and status. The block is `nlc_coder`,
 closed flat on IHP SG13G2 with Metal1 to TopMetal1; the same RTL is
 synthesized for sky130 only as a reference.
 
-![placed nlc_coder](runs/nlc_coder_place.png)
+![routed nlc_coder](runs/nlc_coder_route.png)
 
-The picture shows the placed design (run `place-2`): seven SRAM macros in
-three tiers, the two lanes' context banks below and the line banks and the
-FIFO on top, with the logic in the channels between them.
+The picture shows the routed design (run route-1): seven SRAM macros in
+three tiers, the two lanes' context banks in the lower two and the line
+banks and the FIFO on top, with the logic in the channels between them.
 
-**Status: not signed off.** The design has been placed; routing and the full
-sign-off run are open items (signoff/pending).
+**Status: not signed off.** The RTL was frozen at commit 8a9c103. The first
+complete sign-off run (signoff-1, on route-1's database) leaves setup short
+by 0.031 ns at one SRAM pin, hold short by up to 0.057 ns, 7 antenna nets,
+and slew, capacitance and fanout misses; each stands in signoff/pending
+with its figure, and the timing ECO that takes them up has not landed yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one sample per cycle, line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload`, 649e593 |
-| function | bit-exact against the reference model | 10 of 10 bench runs pass | signoff bench, 649e593 |
-| size | about 32,000 cells | 33,658 cells (36,087 with synthesis buffers), LANES 2 | `synth`, 230638d |
-| clk_core setup, slow corner | WNS >= 0 | -0.369 ns at placement (39 endpoints) | `place-2`, 230638d |
-| clk_fabric, clk_dl setup | WNS >= 0 | +6.533 ns, +3.220 ns at placement | `place-2`, 230638d |
-| hold, slow and fast | >= 0 | not measured after routing | open |
-| core insertion delay | <= 2.7 ns | 4.11 ns with the stock tree | `cts-1`, 230638d |
-| utilization | 54% | 51.7% placed, 54.5% after the stock tree | `place-2`, `cts-1` |
-| outline | 3:2 rectangle | core 2727.36 x 1818.18 um | `floorplan`, 230638d |
-| static IR drop | <= 3% per rail | not measured | open |
-| DRC, LVS | clean | not run | open |
+| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-1, 2883517 |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items, coverage 10 of 10, mutants pass | signoff-1 |
+| function, netlists | the workload passes on both netlists | IHP synthesized and placed netlists: gatesim 20 of 20 (run gates-1); sky130 netlist: stall_cycles 0 | gates-1, 8a9c103; signoff-1 |
+| size | about 32,000 cells | 34,298 cells (36,725 with synthesis buffers), LANES 2 | `synth`, 8a9c103 |
+| clk_core setup, slow, 5% OCV | WNS >= 0 | -0.031 ns (1 of 12,641 endpoints) | signoff-1 |
+| clk_fabric, clk_dl setup | WNS >= 0 | met | signoff-1 |
+| hold, slow and fast | >= 0 | -0.053 ns slow, -0.057 ns fast (19 endpoints, line bank A data pins) | signoff-1 |
+| core insertion delay | <= 2.7 ns | 0.689 to 2.095 ns, extracted | signoff-1 (scripts/insertion_delay.tcl) |
+| utilization | 54% | 53% after routing | route-1 |
+| outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um | floorplan at 8a9c103 |
+| edges, layers | as specified | placement check 8 of 8 | signoff-1 |
+| static IR drop | <= 3% per rail | see signoff/pending | signoff-1 |
+| DRC, LVS | clean | LVS 11 of 11; DRC see signoff/pending | signoff-1 |
 
-Runs are listed in runs/README.rst with their records.
+Runs are listed in runs/runs.csv, each with its record in runs/.
 
 ## Using the repository
 
@@ -47,11 +52,14 @@ It runs the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks, synthesis, floorplan and placement with
 the project's floorplan and scan check, the early sign-off run on the placed
 database, the sky130 reference synthesis with the port-table check, and the
-four-state reset simulation. It takes about 15 minutes on 4 threads.
+four-state reset simulation. It takes about 11 minutes on an idle machine.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, databases in build/nlc_coder/ |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | flow stages, databases in build/nlc_coder/ |
+| `make views` | hand-off views (LEF, netlist, SDC, Liberty at three corners) |
+| `make signoff` | the whole sign-off run and the project's own checks |
+| `make scan-flush` | shifts a pattern through every scan chain |
 | `make check` | floorplan, scan and settings check of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | lock, design, bench, coverage and mutants |
@@ -73,4 +81,5 @@ SG13G2 and sky130 kits under `$PDK_ROOT`.
 - doc/specification.rst: the design, its algorithm, timing, floorplan and clocking
 - doc/interface.rst: ports, registers, word format and resets
 - doc/design_review.rst: review findings and the tests that cover them
+- doc/integration.rst: views, placement, clocks and bring-up at the chip level
 - doc/port_table.rst: sky130 cells and their IHP replacements
