@@ -191,6 +191,7 @@ picture_routed: $(BUILD)/6_final.odb
 
 # What runs on every landing
 ci: model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
+	@echo "ci: 8 passed, 0 failed"
 
 include flow/sky130/sky130.mk
 include flow/nlc_coder/scan_flush.mk

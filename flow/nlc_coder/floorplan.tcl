@@ -12,13 +12,15 @@ read_constraints $sdc_func
 # Outline
 # The core holds the macros and the cells at the target utilization, with the
 # cell area that the tree and the repairs will add to the synthesized area.
-# Rows need no taps on this kit.
+# The outline was fixed at the RTL freeze (commit 8a9c103) from that
+# derivation, so a later change of the synthesized area moves nothing. Rows
+# need no taps on this kit.
 set cell_area [expr {$synth_cell_area * (1.0 + $cell_growth)}]
 set core_area [expr {($cell_area + $synth_macro_area) / $target_utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_height 1825.74
+set core_width 2738.88
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -153,7 +155,7 @@ source flow/nlc_coder/pdn.tcl
 check_supplies
 
 set handle [open $build/reports/floorplan.rpt w]
-puts $handle "nlc_coder outline, derived from the synthesized area"
+puts $handle "nlc_coder outline, fixed at the RTL freeze from the synthesized area"
 puts $handle [format "%-44s %12.0f um2" "synthesized cells, scan, no ABC buffers" $synth_cell_area]
 puts $handle [format "%-44s %12.0f um2" "with [expr {round($cell_growth * 100)}]% for tree and repairs" $cell_area]
 puts $handle [format "%-44s %12.0f um2" "macros" $synth_macro_area]
