@@ -6,3 +6,4 @@ route-1 global,7d4f2b4,yes,global route,-0.547,-21.138,-0.055,0,,2650165,route-1
 route-1 final,7d4f2b4,yes,GDS (extracted),0.378,0.000,-0.035,0,0,2650355,route-1.rst
 signoff-1,7d4f2b4,yes,GDS (sign-off extraction),-0.031,-0.031,-0.057,0,0 (router); KLayout see signoff-1,2650355,signoff-1.rst
 place-3,8a9c103,no,placement,0.184,0.000,,,,,route-1.rst
+signoff-rest,7d4f2b4,yes,GDS (gatesim IR rtl),,,,,,,signoff-1.rst

@@ -69,11 +69,31 @@ sdc         PASS
 lvs         PASS     11 of 11, SRAMs as black boxes
 =========== ======== =========================================================
 
-Still running when this record was written (75 minutes in): drc (the
-kit's main deck in tiles, and two of the six extra rule sets; sets 1, 2
-and 5 ended with 0 errors), then rtl, gatesim, mutants, macros, ir and
-record. The verdict line and ``runs/signoff.csv`` (``--record``) come at
-the end of ``build/nlc_coder/logs/signoff.log``.
+The run ended before its verdict, 75 minutes in, when the session that
+had started it stopped. By then the DRC had finished its front-end tables
+(``activ`` to ``thickgateox``, 765 s), the well rules and five of its six
+extra rule sets, all with no item, and was in the back-end rules at M1.e.
+rtl, gatesim, mutants, macros, ir and record had not started, so there is
+no verdict line and no ``runs/signoff.csv``.
 
-Unchecked here: the KLayout DRC result of the main deck, gate simulation of
-the final netlist, static IR drop.
+Follow-up on the same database
+------------------------------
+
+``signoff run signoff/nlc_coder.toml -j 8 --only gatesim,rtl,macros,ir,power,goals
+--out build/signoff_rest`` on the same final database and netlist:
+
+=========== ======== =========================================================
+check       result   figure or note
+=========== ======== =========================================================
+macros      PASS     11 of 11
+gatesim     PASS     20 of 20: every bench run on the synthesized and the
+                     final netlist, from three random starts and all ones
+power       PASS     activity from the workload run, without cell delays
+ir          PASS     0.11% on VDD and 0.10% on VSS, fed at the block's own
+                     108 and 111 TopMetal1 pin shapes (ideal supplies there)
+=========== ======== =========================================================
+
+Unchecked: the DRC back-end rules, and mutants and record in this run
+(mutants pass in every CI run). The IR figure is the block's share only: it
+takes every TopMetal1 pin shape as an ideal supply, while the chip's grid
+adds its own drop on top.

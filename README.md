@@ -21,14 +21,15 @@ complete sign-off run (signoff-1, on route-1's database) leaves setup short
 by 0.031 ns at one SRAM pin, hold short by up to 0.057 ns, 7 antenna nets,
 and slew, capacitance and fanout misses; each stands in signoff/pending
 with its figure, and the timing ECO that takes them up has not landed yet.
+That run also ended before its DRC had finished the back-end rules.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-1, 2883517 |
-| function, RTL | bit-exact against the reference model | 15 of 15 bench items, coverage 10 of 10, mutants pass | signoff-1 |
-| function, netlists | the workload passes on both netlists | IHP synthesized and placed netlists: gatesim 20 of 20 (run gates-1); sky130 netlist: stall_cycles 0 | gates-1, 8a9c103; signoff-1 |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items, coverage 99% lines, mutants 26 of 30 and 18 of 20 | signoff-1; CI |
+| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: every bench run, gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-rest; signoff-1 (scripts/sky130_workload) |
 | size | about 32,000 cells | 34,298 cells (36,725 with synthesis buffers), LANES 2 | `synth`, 8a9c103 |
 | clk_core setup, slow, 5% OCV | WNS >= 0 | -0.031 ns (1 of 12,641 endpoints) | signoff-1 |
 | clk_fabric, clk_dl setup | WNS >= 0 | met | signoff-1 |
@@ -37,8 +38,8 @@ with its figure, and the timing ECO that takes them up has not landed yet.
 | utilization | 54% | 53% after routing | route-1 |
 | outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um | floorplan at 8a9c103 |
 | edges, layers | as specified | placement check 8 of 8 | signoff-1 |
-| static IR drop | <= 3% per rail | see signoff/pending | signoff-1 |
-| DRC, LVS | clean | LVS 11 of 11; DRC see signoff/pending | signoff-1 |
+| static IR drop | <= 3% per rail | 0.11% VDD, 0.10% VSS, fed at the block's TopMetal1 pins (the block's share only) | signoff-rest |
+| DRC, LVS | clean | LVS 11 of 11; DRC not finished: front-end, well and five of six extra rule sets found nothing before the run ended | signoff-1 |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
