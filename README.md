@@ -28,7 +28,7 @@ That run also ended before its DRC had finished the back-end rules.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-1, 2883517 |
-| function, RTL | bit-exact against the reference model | 15 of 15 bench items, coverage 99% lines, mutants 26 of 30 and 18 of 20 | signoff-1; CI |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage (90% lines and branches) and both mutant bars pass | signoff-1; CI run of 2883517 |
 | function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: every bench run, gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-rest; signoff-1 (scripts/sky130_workload) |
 | size | about 32,000 cells | 34,298 cells (36,725 with synthesis buffers), LANES 2 | `synth`, 8a9c103 |
 | clk_core setup, slow, 5% OCV | WNS >= 0 | -0.031 ns (1 of 12,641 endpoints) | signoff-1 |
