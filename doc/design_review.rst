@@ -19,12 +19,12 @@ R2. The context update used the error before     serious  Modulo reduction is in
 modulo reduction: NEAR 0, prediction 100,                 update (stage 3).                                the model's round-trip tests
 sample 4000 adds 3,900 to A instead of 196, so
 k is 11 instead of 8 at the next use.
-R3. With the downlink always ready and a line    serious  ``pix_ready`` falls before a pixel unless the    bench ``test=entropy`` (downlink
-averaging 34 bits a sample, the packer falls              skid buffer has room for every code still in     throttled, and always ready)
+R3. With the downlink always ready and a line    serious  ``pix_ready`` falls before a pixel unless the    bench ``test=throttle`` (downlink
+averaging 34 bits a sample, the packer falls              skid buffer has room for every code still in     throttled) and ``test=surge``
 129 words behind while the FIFO is nearly                 flight. A line's code is guaranteed
 empty, and a short skid buffer overflows.                 throughput only up to the stated rate.
-R4. With the previous line in region R3, word 2  moderate The previous line is read two pixels ahead,     bench ``test=workload`` (the previous
-for pixel 1 arrives one cycle late.                       and three words are prefetched in the gap.       line visits all four regions)
+R4. With the previous line in region R3, word 2  moderate The previous line is read two pixels ahead,      bench ``test=workload`` (the previous
+for pixel 1 arrives one cycle late.                       and three words are prefetched in the gap.       line visits regions 0, 1 and 3)
 R5. An AHB write in the first cycle after the    moderate The fabric domain uses ``ahb_hresetn`` as its    bench ``test=resets``
 fabric reset is lost behind a reset                       reset, timed as an AHB input, with no
 synchronizer and answered OKAY.                           synchronizer.
@@ -36,14 +36,14 @@ S1. Per-band runs in one interleaved bit         serious  Each band's codes go i
 stream cannot be parsed: after band 0's run               tagged with the band in bits 31:30, so each      bench ``test=workload`` bit-exact against
 bits are withheld, band 1's code that begins              band is parsed alone.                            the model
 with 00 reads as band 0's interruption.
-S2. Admission looked only at FIFO space: with    serious  ``admit`` needs 41 free skid words (every        bench ``test=entropy`` with the downlink
-an empty FIFO and 48-bit escapes after a flat             sample in flight at 48 bits, the flush and the   always ready
+S2. Admission looked only at FIFO space: with    serious  ``admit`` needs 41 free skid words (every        bench ``test=surge`` (downlink always
+an empty FIFO and 48-bit escapes after a flat             sample in flight at 48 bits, the flush and the   ready, escapes after a calm stretch)
 area, the 64-word skid buffer overflows after             header). The FIFO rule was dropped.
 about 32 samples while the FIFO is far from
 full.
-S3. Settings applied after the reset-time        serious  Settings are taken only when a frame-start       bench ``test=resets`` (a new bound applied
-initialization: a lane codes at bound 7 on                initialization begins. After a core reset the    during resynchronization, then a frame
-contexts initialized for bound 0, and a core              registers resend the last applied set, and the   coded bit-exact)
+S3. Settings applied after the reset-time        serious  Settings are taken only when a frame-start       bench ``test=resets`` (a set applied
+initialization: a lane codes at bound 7 on                initialization begins. After a core reset the    during resynchronization is taken at
+contexts initialized for bound 0, and a core              registers resend the last applied set, and the   the next frame start, bit-exact)
 reset loses the captured settings.                        core starts only with ENABLE set.
 S4. After a core reset in mid-line the waiting   moderate After a core reset the core discards samples     bench ``test=resets``
 sample is coded as pixel 0 of a new frame, and            through the next ``pix_eof``, then initializes
@@ -54,3 +54,4 @@ Noted, not a fault yet: the ``clk_core`` trunk to the far lane bank is about
 3.7 mm and estimates near 2.4 ns of insertion against the 2.7 ns cap. The
 tree is planned rather than left to stock settings, and the insertion script
 reports it from the first tree built.
+

@@ -195,15 +195,16 @@ Context entry
 
 An entry is 40 bits. The widths follow from the update rules.
 
-===== ====== ======= ==================================================
-field bits   range   derivation
-===== ====== ======= ==================================================
-A     17:0   0 to    at most 64 updates of at most 2,048 each before the
-             131,136 halving, on top of an initial 64: 64 + 64 x 2,048
-B     24:18  -63..0  the bias update keeps B in (-N, 0] with N <= 64
-C     32:25  -128..127 the standard's MIN_C and MAX_C
-N     39:33  1..64   halved at RESET = 64
-===== ====== ======= ==================================================
+===== ====== ========== ==================================================
+field bits   range      derivation
+===== ====== ========== ==================================================
+A     17:0   0 to       at most 64 updates of at most 2,048 each before the
+             131,136    halving, on top of an initial 64: 64 + 64 x 2,048
+B     24:18  -63 to 0   the bias update keeps B in (-N, 0] with N <= 64
+C     32:25  -128 to    the standard's MIN_C and MAX_C
+             127
+N     39:33  1 to 64    halved at RESET = 64
+===== ====== ========== ==================================================
 
 Entries 365 and 366 keep Nn (0 to 64) in the B field, seven bits unsigned,
 and their C field is 0. Initialization writes A = A init, B = 0, C = 0,
@@ -574,12 +575,12 @@ The block is a rectangle at 3:2, sized so that the standard cells and the
 macros fill 54% of the core. The seven macros take 1.85 mm² whatever the
 outline:
 
-============================ ===== ======================= ==============
-macro                        count size (um)               area (um²)
-============================ ===== ======================= ==============
-RM_IHPSG13_1P_1024x64_c2_bm_bist 6 784.48 x 336.46         1,583,677
-RM_IHPSG13_2P_1024x32_c2_bm_bist 1 685.49 x 385.37         264,167
-============================ ===== ======================= ==============
+================================ ===== ================= ==============
+macro                            count size (um)         area (um²)
+================================ ===== ================= ==============
+RM_IHPSG13_1P_1024x64_c2_bm_bist 6     784.48 x 336.46   1,583,677
+RM_IHPSG13_2P_1024x32_c2_bm_bist 1     685.49 x 385.37   264,167
+================================ ===== ================= ==============
 
 The synthesized cells of the frozen RTL, with scan flip-flops and without
 the buffers that mapping leaves, take 642,963 um². We allow 32% on top for

@@ -26,13 +26,13 @@ critical cells together. The next run gave:
    clk_dl            3.220        0.000          0
    clk_fabric        6.533        0.000          0
 
-=============== ========== ========== ==========
-figure          before     after
-=============== ========== ========== ==========
-clk_core WNS    -10.012    -0.369     ns
-clk_core TNS    -4584.3    -4.763     ns
-failing paths   955        39
-=============== ========== ==========
+=================== ========== ==========
+figure              before     after
+=================== ========== ==========
+clk_core WNS (ns)   -10.012    -0.369
+clk_core TNS (ns)   -4584.3    -4.763
+failing endpoints   955        39
+=================== ========== ==========
 
 All 39 remaining endpoints were in the lanes: stage 0 to stage 1 (about 40
 logic levels from ``first_s0``), stage N to stage 0 and stage 1 to
