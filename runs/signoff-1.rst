@@ -91,9 +91,17 @@ gatesim     PASS     20 of 20: every bench run on the synthesized and the
 power       PASS     activity from the workload run, without cell delays
 ir          PASS     0.11% on VDD and 0.10% on VSS, fed at the block's own
                      108 and 111 TopMetal1 pin shapes (ideal supplies there)
+rtl         PASS     7 of 7; 80 of 20,537 compare points rest on 20,000
+                     random cycles rather than a proof
+goals       ERROR    this run had no bench, so it measured neither
+                     bench_line_cycles nor bench_stall_cycles (the bench of
+                     signoff-1 gave 2,816 and 0, within both goals)
 =========== ======== =========================================================
 
-Unchecked: the DRC back-end rules, and mutants and record in this run
-(mutants pass in every CI run). The IR figure is the block's share only: it
+Power on the workload, at the typical corner without cell delays, is
+69.2 mW.
+
+Unchecked: the DRC back-end rules, and mutants, goals and record in a run
+of their own on this database (mutants pass in every CI run). The IR figure is the block's share only: it
 takes every TopMetal1 pin shape as an ideal supply, while the chip's grid
 adds its own drop on top.
