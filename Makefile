@@ -25,7 +25,7 @@ FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 	flow/nlc_coder/floorplan.tcl flow/nlc_coder/pdn.tcl
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl
 CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
-ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl
+ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/detail_route.tcl
 # The timing ECO runs between routing and the final database; ECO=0 leaves it out.
 ECO := 0
 ifeq ($(ECO),1)
@@ -33,7 +33,7 @@ ROUTED := $(BUILD)/5_eco.odb
 else
 ROUTED := $(BUILD)/5_route.odb
 endif
-ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl flow/nlc_coder/detail_route.tcl
 FINAL_IN := $(ROUTED) $(SETUP) $(SDC) flow/nlc_coder/final.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
 
 # Runs a stage, logging it and its wall time
@@ -138,7 +138,7 @@ insertion: $(BUILD)/6_final.odb
 # while it runs. Every check runs, and the target fails at the end if any of
 # them failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_THREADS := 4
+SIGNOFF_THREADS := 8
 CHECKS := build/checks
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS) $(CHECKS)

@@ -41,6 +41,9 @@ on the south edge. Signal pins are on Metal2 and Metal3. The block's supply
 pins are TopMetal1 stripes (VDD and VSS) across the whole block. TopMetal2
 is free for the chip's own grid, which joins the block's TopMetal1 stripes
 from above. The SRAMs' array supply is joined to VDD inside the block.
+The layout has filler cells in its rows but no metal or active fill, so
+the chip's fill step must cover the block too, and the density rules are
+met and checked at the chip level.
 
 The static IR drop limit of 3% per rail applies to the block and the chip
 together, since their drops add. The block's own share is reported by the

@@ -508,16 +508,28 @@ tree is therefore built in steps:
 3. The long wire from the pin to the root is buffered afterwards.
 4. Each SRAM clock pin is hung on the ungated tree through a buffer of its
    own, fed from the tree net within 400 um whose arrival comes nearest to
-   0.2 ns ahead of the registers' mean. The macros are clocked early on
-   purpose, because their read path (7.3 to 7.5 ns from clock to data)
-   binds, while their address and write data have slack. A larger lead made
-   the banks' write data, which comes from the end of the lane's loop, miss
-   setup.
+   the macro's lead ahead of the registers' mean. The line banks and the
+   FIFO lead by 0.2 ns, because their read path (7.3 to 7.5 ns from clock
+   to data) binds, while their address and write data have slack. The
+   context banks get no lead. Their write data comes from the end of the
+   lane's loop, and a lead planned at 0.2 ns, which came out as 0.36 ns,
+   made it miss setup by 0.031 ns in sign-off while their read paths kept
+   over 1 ns.
+5. A register that no cluster took and that hangs straight on a net between
+   two tree levels gets a leaf buffer of its own, since such a net is long
+   and its far end broke the clock slew limit.
+6. A tree net with more than eight loads (the roots of a few gated trees
+   came out with 16) is split by position behind buffers of eight loads each.
 
 ``clk_fabric`` and ``clk_dl`` drive few registers near their own edges and
 use the tree builder's default with the same fanout limit. After the tree
 the constraints are read again, so that the port budgets count from the
 propagated mean arrival, and setup and hold are repaired at both corners.
+Hold is repaired with a margin of 0.15 ns, because sign-off read up to
+0.11 ns less hold slack than this stage's estimate. After global routing,
+slew, capacitance and fanout are repaired again on the routed estimate with
+a margin of 20%, and the antenna nets left by the detailed route get diodes
+and another routing pass.
 The insertion script (scripts/insertion_delay.tcl) reports the latency to
 every sink and fails above 2.7 ns.
 

@@ -7,3 +7,4 @@ route-1 final,7d4f2b4,yes,GDS (extracted),0.378,0.000,-0.035,0,0,2650355,route-1
 signoff-1,7d4f2b4,yes,GDS (sign-off extraction),-0.031,-0.031,-0.057,0,0 (router); KLayout see signoff-1,2650355,signoff-1.rst
 place-3,8a9c103,no,placement,0.184,0.000,,,,,route-1.rst
 signoff-rest,7d4f2b4,yes,GDS (gatesim IR rtl),,,,,,,signoff-1.rst
+drc-1,7d4f2b4,yes,GDS (DRC only),,,,0,0 (KLayout),2650355,drc-1.rst

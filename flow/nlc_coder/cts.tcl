@@ -53,11 +53,14 @@ estimate_parasitics -placement
 
 # SRAM clock pins on the tree
 # Each pin gets a buffer of its own beside it, fed from the buffer of the
-# ungated clk_core tree within 400 um whose output arrives nearest to 0.2 ns
-# before the registers' mean, among those with room under the fanout limit.
-# The lead is small because the banks' write data comes from the context
-# update at the end of the lane's loop: 0.8 ns of lead failed it by 0.1 ns.
-set sram_lead 0.2
+# ungated clk_core tree within 400 um whose output arrives nearest to the
+# macro's lead before the registers' mean, among those with room under the
+# fanout limit. The line banks and the FIFO lead by 0.2 ns. The context
+# banks get no lead, because their write data comes from the context update
+# at the end of the lane's loop: a planned 0.2 ns came out as 0.36 ns and
+# failed that path by 0.031 ns in sign-off, while their read paths kept
+# over 1 ns.
+set sram_leads {*.coder.bank_* 0.0 * 0.2}
 set sram_reach 400.0
 set sram_buffer sg13g2_buf_8
 set sram_buffer_delay 0.15
@@ -67,7 +70,7 @@ set registers [all_registers -clock clk_core -clock_pins]
 foreach pin $registers {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
 }
-set sram_target [expr {$total / [llength $registers] - $sram_lead - $sram_buffer_delay}]
+set register_mean [expr {$total / [llength $registers]}]
 
 # Buffers of the ungated tree, from the clock pin through buffers alone
 set tree_buffers {}
@@ -92,6 +95,10 @@ set index 0
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
+    foreach {pattern lead} $sram_leads {
+        if {[string match $pattern [$inst getName]]} break
+    }
+    set sram_target [expr {$register_mean - $lead - $sram_buffer_delay}]
     set best ""
     set best_cost 1e9
     foreach candidate $tree_buffers {
@@ -123,8 +130,90 @@ foreach iterm $sram_clock_pins {
     $iterm connect $net
     $buffer setLocation [expr {round($x)}] [expr {round($buffer_y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s/%s fed from %s" [$inst getName] [[$iterm getMTerm] getName] [$best getName]]
+    puts [format "%s/%s fed from %s, lead %.2f ns" [$inst getName] [[$iterm getMTerm] getName] [$best getName] $lead]
     incr index
+}
+
+# Registers on trunk nets
+# The tree builder hangs a few registers that no cluster took straight on a
+# net between tree levels. Such a net is long, and at its far end one
+# register saw 163 ps of clock slew at the typical corner, against 150. Each
+# of these registers gets a leaf buffer of its own beside it.
+set leaf_buffer sg13g2_buf_4
+set leaf_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drives_buffers 0
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+            set drives_buffers 1
+        } elseif {[string match sg13g2_*df* $master]} {
+            lappend flops $iterm
+        }
+    }
+    if {!$drives_buffers} continue
+    foreach iterm $flops {
+        set inst [$iterm getInst]
+        lassign [$inst getOrigin] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clock_leaf_buffer_$leaf_index]
+        set leaf [odb::dbNet_create $block clock_leaf_$leaf_index]
+        $leaf setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $iterm connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr leaf_index
+    }
+}
+puts "$leaf_index registers moved off trunk nets"
+
+# Clock nets over the fanout limit
+# The trees behind a few clock gates came out with a root that drives 16
+# buffers. Each such net's loads are split by position into groups of
+# eight behind buffers of their own.
+set tree_fanout 8
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $tree_fanout} continue
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $tree_fanout} {
+        set members [lrange $loads $first [expr {$first + $tree_fanout - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_fanout_buffer_$split_index]
+        set output [odb::dbNet_create $block clock_fanout_$split_index]
+        $output setSigType CLOCK
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr split_index
+    }
+    puts "[$net getName] split behind [expr {([llength $loads] + $tree_fanout - 1) / $tree_fanout}] buffers"
 }
 global_connect
 detailed_placement
@@ -142,7 +231,11 @@ report_corner_slack $build/reports/cts_tree.slack.rpt
 # global route did not finish one pass in 9 minutes, so setup is repaired
 # here with a margin of 0.4 ns, which gained 0.33 ns at global route.
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The context banks' write data joins a long path from the lane's update
+# and a short one from the commit copy, and a hold buffer after the join
+# took the long path's whole setup slack. Hold repair therefore keeps
+# 0.3 ns of setup slack.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.3
 global_connect
 detailed_placement
 check_placement -verbose

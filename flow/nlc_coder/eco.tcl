@@ -4,6 +4,7 @@ source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
 source flow/nlc_coder/report.tcl
 source flow/nlc_coder/names.tcl
+source flow/nlc_coder/detail_route.tcl
 stage_start eco
 
 read_views [list $sram_single $sram_dual] {slow fast}
@@ -55,51 +56,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock nets over the fanout limit
-# The tree builder left a few tree roots driving 16 sinks. Each such net's
-# loads are split, by position, into groups of eight behind buffers of
-# their own.
-set tree_fanout 8
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    if {[llength $loads] <= $tree_fanout} continue
-    set loads [lsort -integer -index 1 $loads]
-    set group 0
-    for {set first 0} {$first < [llength $loads]} {incr first $tree_fanout} {
-        set members [lrange $loads $first [expr {$first + $tree_fanout - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member iterm x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set name [$net getName]_split_$group
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        foreach member $members {
-            [lindex $member 0] connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        incr group
-    }
-    puts "eco: [$net getName] split into $group groups of at most $tree_fanout"
-    incr split
-}
-puts "eco: $split clock nets split"
-
 # Slew, capacitance and fanout against the kit's limits, then setup and
 # hold. Sign-off reads the slow corner with 1.12 times the extracted
 # capacitance and the fast one with 0.88 times, so both repairs keep a
@@ -136,39 +92,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-# The router computes pin access against the wires that stay, and gave up
-# on two scan data pins whose nets were untouched (DRT-1231). Those pins'
-# nets lose their wires too and the route is tried again, up to three times.
-proc route_with_retries {drc_report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {[llength $pins] == 0} {
-            error $message
-        }
-        global_route -start_incremental
-        # The log gives the database's own names, brackets escaped.
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "eco: rerouting [$net getName] for $pin"
-            }
-        }
-        # Without a report file this call wrote its report under a garbled name.
-        global_route -end_incremental -congestion_report_file $::build/reports/eco.congestion_retry.rpt
-    }
-    error "detailed route failed three times"
-}
 route_with_retries $build/reports/eco.drc.rpt
 check_antennas -report_file $build/reports/eco.antenna.rpt
 

@@ -2,6 +2,7 @@
 source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
 source flow/nlc_coder/report.tcl
+source flow/nlc_coder/detail_route.tcl
 stage_start route
 
 read_views [list $sram_single $sram_dual] {slow fast}
@@ -57,6 +58,21 @@ report_clock_slack $build/reports/groute.slack.rpt
 report_corner_slack $build/reports/groute.corners.rpt
 report_worst_paths $build/reports/groute.timing.rpt
 
+# Electrical repair on the routed estimate
+# Sign-off failed slew, capacitance and fanout at pins that the placement
+# estimate had passed (the line banks' A_DOUT up to 90 fF against 64). The
+# repair is done again here against the global route, with margins, and
+# the cells it adds are placed and routed incrementally. Timing is not
+# repaired here: a hold repair on this estimate had not finished its first
+# iteration after 9 minutes, and a setup repair not its first pass.
+set_dont_use $kit_dont_use
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack $build/reports/groute_repair.corners.rpt
+
 # Antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_antennas -report_file $build/reports/groute.antenna.rpt
@@ -70,7 +86,25 @@ check_placement -verbose
 check_supplies
 
 # Detailed route
-detailed_route -output_drc $build/reports/route.drc.rpt -verbose 1
-check_antennas -report_file $build/reports/route.antenna.rpt
+route_with_retries $build/reports/route.drc.rpt
+
+# Antennas left by the detailed route
+# The repair at global route left 7 nets over the ratio once the wires were
+# drawn. Diodes go in for those, with the fill taken out to make room, and
+# the route is run again, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build/reports/route.antenna.rpt]
+    if {$violations == 0} break
+    puts "antenna round $round: $violations nets"
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    route_with_retries $build/reports/route.drc.rpt
+}
+if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
+    puts "antenna nets remain after three rounds, see $build/reports/route.antenna.rpt"
+}
 
 save_stage 5_route

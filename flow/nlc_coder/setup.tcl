@@ -69,7 +69,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set hold_margin 0.05
+# Sign-off read up to 0.11 ns less hold slack than the tree stage's estimate
+# after a repair at 0.05 ns.
+set hold_margin 0.15
 
 # Routing
 # Metal2 carries the macros' pins and is crowded near them, so global routing

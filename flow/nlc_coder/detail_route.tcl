@@ -1,0 +1,35 @@
+# Detailed route with retries
+# The router computes pin access against the wires that stay, and after an
+# ECO it gave up on two scan data pins whose nets were untouched (DRT-1231).
+# Those pins' nets lose their wires too and the route is tried again, up to
+# three times.
+proc route_with_retries {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {[llength $pins] == 0} {
+            error $message
+        }
+        global_route -start_incremental
+        # The log gives the database's own names, brackets escaped.
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "$::stage: rerouting [$net getName] for $pin"
+            }
+        }
+        # Without a report file this call wrote its report under a garbled name.
+        global_route -end_incremental -congestion_report_file $::build/reports/$::stage.congestion_retry.rpt
+    }
+    error "detailed route failed three times"
+}
