@@ -8,3 +8,8 @@ signoff-1,7d4f2b4,yes,GDS (sign-off extraction),-0.031,-0.031,-0.057,0,0 (router
 place-3,8a9c103,no,placement,0.184,0.000,,,,,route-1.rst
 signoff-rest,7d4f2b4,yes,GDS (gatesim IR rtl),,,,,,,signoff-1.rst
 drc-1,7d4f2b4,yes,GDS (DRC only),,,,0,0 (KLayout),2650355,drc-1.rst
+cts-2,92a83f8,no,clock tree,0.361,0.000,0.148,,,2672119,route-2.rst
+route-2 global,92a83f8,no,global route,-0.659,-19.944,-0.002,0,,,route-2.rst
+route-2 final,92a83f8,no,GDS (extracted),0.446,0.000,0.027,0,0,2672926,route-2.rst
+signoff-2,92a83f8,no,GDS (sign-off extraction),0.058,0.000,-0.000447,0,0,2672926,signoff-2.rst
+eco-2,92a83f8,yes,ECO on route-2 (partial sign-off),-0.211,-0.563,0.029,,0 (router),2673351,eco-2.rst

@@ -12,34 +12,40 @@ synthesized for sky130 only as a reference.
 
 ![routed nlc_coder](runs/nlc_coder_route.png)
 
-The picture shows the routed design (run route-1): seven SRAM macros in
+The picture shows the routed design (run route-2): seven SRAM macros in
 three tiers, the two lanes' context banks in the lower two and the line
 banks and the FIFO on top, with the logic in the channels between them.
 
-**Status: not signed off.** The RTL was frozen at commit 8a9c103. The first
-complete sign-off run (signoff-1, on route-1's database) leaves setup short
-by 0.031 ns at one SRAM pin, hold short by up to 0.057 ns, 7 antenna nets,
-and slew, capacitance and fanout misses; each stands in signoff/pending
-with its figure, and the timing ECO that takes them up has not landed yet.
-That run also ended before its DRC had finished the back-end rules.
+**Status: not signed off.** The RTL was frozen at commit 8a9c103. The
+latest complete sign-off run (signoff-2, commit 92a83f8, route-2's
+database) reached every check in both modes and ended SIGNOFF FAIL. What
+still fails is hold at one endpoint by 0.000447 ns, slew at 10 pins and
+capacitance at 13 line-bank read pins, each in signoff/pending with its
+figure. The verdict is FAIL rather than OPEN because that commit's pending
+file still listed four misses of signoff-1 that route-2 had fixed (antenna,
+setup, fanout and clock slew), and the rows have since been removed. A
+timing ECO on route-2 (eco-2) fixed hold and slew but lost 0.27 ns of setup,
+so it is not in the default flow.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-1, 2883517 |
-| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage (90% lines and branches) and both mutant bars pass | signoff-1; CI run of 2883517 |
-| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: every bench run, gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-rest; signoff-1 (scripts/sky130_workload) |
+| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-2, 92a83f8 |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage 99.9% of lines and 99.7% of branches; mutants 86.7% and 85.0% caught, 7 survivors (runs/signoff-2.rst) | signoff-2, 92a83f8 |
+| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-2 (scripts/sky130_workload), 92a83f8 |
 | size | about 32,000 cells | 34,298 cells (36,725 with synthesis buffers), LANES 2 | `synth`, 8a9c103 |
-| clk_core setup, slow, 5% OCV | WNS >= 0 | -0.031 ns (1 of 12,641 endpoints) | signoff-1 |
-| clk_fabric, clk_dl setup | WNS >= 0 | met | signoff-1 |
-| hold, slow and fast | >= 0 | -0.053 ns slow, -0.057 ns fast (19 endpoints, line bank A data pins) | signoff-1 |
-| core insertion delay | <= 2.7 ns | 0.689 to 2.095 ns, extracted | signoff-1 (scripts/insertion_delay.tcl) |
-| utilization | 54% | 53% after routing | route-1 |
+| setup, slow, 5% OCV | WNS >= 0 | +0.058 ns (clk_core; clk_fabric and clk_dl met) | signoff-2, 92a83f8 |
+| hold, slow and fast | >= 0 | +0.156 ns slow, -0.000447 ns fast (1 endpoint, lane 1 bank E data pin) | signoff-2, 92a83f8 |
+| slew, capacitance, fanout | kit and macro limits | slew 10 pins over (worst 0.756 ns against the SRAM's 0.595), capacitance 13 pins over (81.6 fF against 64), fanout clean | signoff-2, 92a83f8 |
+| core insertion delay | <= 2.7 ns | 0.685 to 2.073 ns, extracted; pixel-port registers within 0.058 ns | signoff-2 (scripts/insertion_delay.tcl), 92a83f8 |
+| utilization | 54% | 53.5% after routing | signoff-2, 92a83f8 |
 | outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um | floorplan at 8a9c103 |
-| edges, layers | as specified | placement check 8 of 8 | signoff-1 |
-| static IR drop | <= 3% per rail | 0.11% VDD, 0.10% VSS, fed at the block's TopMetal1 pins (the block's share only) | signoff-rest |
-| DRC, LVS | clean | LVS 11 of 11; DRC not finished: front-end, well and five of six extra rule sets found nothing before the run ended | signoff-1 |
+| edges, layers | as specified | placement check 8 of 8 | signoff-2, 92a83f8 |
+| static IR drop | <= 3% per rail | 0.105% worst rail, fed at the block's TopMetal1 pins (the block's share only) | signoff-2, 92a83f8 |
+| antennas | no net over the ratio | 0 nets | signoff-2, 92a83f8 |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 | signoff-2, 92a83f8 |
+| power | | 69.4 mW on the workload | signoff-2, 92a83f8 |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
