@@ -33,3 +33,24 @@ proc route_with_retries {drc_report} {
     }
     error "detailed route failed three times"
 }
+
+# Antennas left by a detailed route get diodes, with the fill taken out to
+# make room, and the route is run again, for at most three rounds.
+proc repair_routed_antennas {antenna_report drc_report} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $antenna_report]
+        if {$violations == 0} {
+            return
+        }
+        puts "antenna round $round: $violations nets"
+        remove_fillers
+        repair_antennas $::antenna_cell -iterations 5 -ratio_margin 30
+        filler_placement $::fill_cells
+        global_connect
+        check_placement -verbose
+        route_with_retries $drc_report
+    }
+    if {[check_antennas -report_file $antenna_report] > 0} {
+        puts "antenna nets remain after three rounds, see $antenna_report"
+    }
+}

@@ -58,9 +58,10 @@ global_route -start_incremental
 
 # Slew, capacitance and fanout against the kit's limits, then setup and
 # hold. Sign-off reads the slow corner with 1.12 times the extracted
-# capacitance and the fast one with 0.88 times, so both repairs keep a
-# margin of 0.1 ns over the nominal extraction read here.
-repair_design
+# capacitance and the fast one with 0.88 times, so the electrical repair
+# keeps 15% in hand and both timing repairs a margin of 0.1 ns over the
+# nominal extraction read here.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 # New cells keep a site clear on each side: a hold buffer that abutted a
@@ -93,6 +94,7 @@ global_connect
 check_placement -verbose
 check_supplies
 route_with_retries $build/reports/eco.drc.rpt
-check_antennas -report_file $build/reports/eco.antenna.rpt
+# One net was left over the antenna ratio after the ECO's route (eco-2).
+repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt
 
 save_stage 5_eco

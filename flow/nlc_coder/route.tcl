@@ -90,21 +90,7 @@ route_with_retries $build/reports/route.drc.rpt
 
 # Antennas left by the detailed route
 # The repair at global route left 7 nets over the ratio once the wires were
-# drawn. Diodes go in for those, with the fill taken out to make room, and
-# the route is run again, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $build/reports/route.antenna.rpt]
-    if {$violations == 0} break
-    puts "antenna round $round: $violations nets"
-    remove_fillers
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    route_with_retries $build/reports/route.drc.rpt
-}
-if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
-    puts "antenna nets remain after three rounds, see $build/reports/route.antenna.rpt"
-}
+# drawn (route-1).
+repair_routed_antennas $build/reports/route.antenna.rpt $build/reports/route.drc.rpt
 
 save_stage 5_route
