@@ -96,8 +96,11 @@ Setup margin shrank from the flow's 0.446 ns to 0.058 ns in sign-off, which
 reads the slow corner with 1.12 times the extracted capacitance. The
 remaining capacitance misses are the nets from line bank B's read pins to
 their capture registers, which the global-route estimate had read under
-the limit even with a 20% margin. Why the routed nets carry more than that
-estimate was not analysed in this run. The hold endpoint is one of the context banks' write data pins, where the
+the limit even with a 20% margin. A query of route-2's database shows why
+they are long: bank B's capture registers, and the placement buffers in
+front of some of them, sit up to 300 um west of their pins
+(``capture_b[12]_reg`` at x = 881 um, its pin ``A_DOUT[12]`` at 1,182 um),
+pulled toward the logic that reads them. The hold endpoint is one of the context banks' write data pins, where the
 tree-stage repair keeps 0.3 ns of setup slack.
 
 Mutant survivors
