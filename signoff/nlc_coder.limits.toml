@@ -105,3 +105,18 @@ max = 2816
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# Outline, fixed at the RTL freeze: the 3:2 core that holds the cells, with
+# the tree's and repairs' growth, and the macros at 54% utilization, and the
+# die around it (core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um)
+
+[[goal]]
+figure = "die_area_um2"
+min = 5099000
+max = 5100500
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51
