@@ -162,3 +162,13 @@ After ``rst_core_n`` rises, the first cycle's sample is not taken (``pix_ready``
 is low). After ``rst_dl_n`` rises, ``dl_valid`` stays low for at least the
 three ``clk_dl`` cycles of the pointer synchronizers. An AHB write in the first
 ``clk_fabric`` cycle after ``ahb_hresetn`` rises is taken and reads back.
+
+Two latencies after a reset are exact. The earliest ``pix_ready`` comes 746
+``clk_core`` cycles after ``rst_core_n`` rises, when the registers' resend is
+already waiting as the reset ends: the reset and settings request
+synchronizers, the capture of the set, then the 738 cycles of initialization.
+If ``clk_dl`` stops and ``rst_dl_n`` is asserted and released while it is
+stopped, the core goes on filling the FIFO, and once the clock restarts the
+first ``dl_valid`` comes at its 8th rising edge: the reset and pointer
+synchronizers, the empty flag, the macro read, the data register and the
+output stage.

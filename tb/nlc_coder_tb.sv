@@ -16,6 +16,7 @@ module nlc_coder_tb;
   localparam int EVENT_STATUS = 5;
   localparam int EVENT_IDLE = 6;
   localparam int EVENT_LINES = 7;
+  localparam int EVENT_DL_CLOCK_STOP = 8;
 
   localparam int FLAG_STALLS_ALLOWED = 1;
   localparam int FLAG_DL_THROTTLE = 2;
@@ -36,8 +37,15 @@ module nlc_coder_tb;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h024;
 
   localparam int LINE_PERIOD = 2816;
-  localparam int INIT_CYCLES = 734;
+  // The earliest pix_ready after rst_core_n rises, reached when the
+  // registers' resend is already waiting as the reset ends: the reset and
+  // settings request synchronizers, the capture of the set, then INIT.
+  localparam int INIT_CYCLES = 746;
   localparam int DL_SYNC_CYCLES = 3;
+  // First dl_valid after clk_dl restarts on a full FIFO: the reset and
+  // pointer synchronizers, the empty flag, the macro read, the data register
+  // and the output stage.
+  localparam int DL_RESTART_CYCLES = 8;
   localparam int SETTLE_CYCLES = 3000;
   localparam int STALL_LIMIT = 30000;
 
@@ -66,9 +74,16 @@ module nlc_coder_tb;
     forever #10.0 clk_fabric = ~clk_fabric;
   end
 
+  // clk_dl stops low while dl_clock_on is 0
+  bit dl_clock_on = 1;
+
   initial begin
     #4.4;
-    forever #6.25 clk_dl = ~clk_dl;
+    forever begin
+      #6.25;
+      if (dl_clock_on || clk_dl)
+        clk_dl = ~clk_dl;
+    end
   end
 
   bit checks_armed = 0;
@@ -640,6 +655,47 @@ module nlc_coder_tb;
     since_dl_release = 0;
   endtask
 
+  // The downlink clock stops, and the downlink reset is asserted and released
+  // while it is stopped, so the read side stays in reset while the core fills
+  // the FIFO. The clock comes back after hold core cycles.
+  task automatic dl_clock_stop(input int hold, input int resume_word);
+    int edges;
+    @(negedge clk_dl);
+    dl_clock_on = 0;
+    @(posedge clk_core);
+    #(DRIVE);
+    rst_dl_n = 0;
+    dl_pending = 0;
+    if (word_index > resume_word)
+      fail($sformatf("%0d words before the downlink reset, more than the %0d before the restart line",
+                     word_index, resume_word));
+    $display("downlink clock stopped and reset at sample %0d after %0d words; resuming at word %0d",
+             sample_index, word_index, resume_word);
+    word_index = resume_word;
+
+    // no falling edge samples the reset while the clock is stopped
+    dl_valid_sample = 0;
+    dl_reset_sample = 0;
+    repeat (8) @(posedge clk_core);
+    #(DRIVE);
+    rst_dl_n = 1;
+    since_dl_release = 0;
+    repeat (hold) @(posedge clk_core);
+    $display("downlink clock restarted at sample %0d", sample_index);
+
+    // the FIFO is full, so the first word waits only for the read side
+    edges = 0;
+    dl_clock_on = 1;
+    do begin
+      @(posedge clk_dl);
+      edges++;
+      @(negedge clk_dl);
+    end while (!dl_valid && edges < 4 * DL_RESTART_CYCLES);
+    if (edges != DL_RESTART_CYCLES)
+      fail($sformatf("first dl_valid %0d clk_dl cycles after the clock restarted, expected %0d",
+                     edges, DL_RESTART_CYCLES));
+  endtask
+
   // Asserted and released on clk_fabric edges like the bus does; the write
   // starts in the first cycle after the release.
   task automatic ahb_reset(input int cycles, input logic [31:0] bounds);
@@ -878,6 +934,7 @@ module nlc_coder_tb;
       EVENT_STATUS: status_check(first, second);
       EVENT_IDLE: idle_check(int'(first));
       EVENT_LINES: lines_check(first, second);
+      EVENT_DL_CLOCK_STOP: dl_clock_stop(int'(first), int'(second));
       default: fail($sformatf("unknown event type %0d", kind));
     endcase
   endtask

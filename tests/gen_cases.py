@@ -38,6 +38,7 @@ EVENT_AHB_RESET = 4
 EVENT_STATUS = 5
 EVENT_IDLE = 6
 EVENT_LINES = 7
+EVENT_DL_CLOCK_STOP = 8
 
 # header flags
 FLAG_STALLS_ALLOWED = 1
@@ -594,9 +595,20 @@ def resets():
     start_c = len(run.samples)
     run.frame(frame_c)
     run.frame([textured_line(rng, base, 40), mixed_line(rng, base, 60)])
+
+    # frame E, noise coded losslessly with every line a restart line: the
+    # downlink clock stops in line 0 and the downlink reset comes and goes
+    # while it is stopped, so lines 1 and 2 fill the FIFO before the read side
+    # leaves reset
+    lossless = run.settings((0, 3, 0), 0xFFF, 0xFFFFF, 1, irq_enable=STATUS_OUTPUT_LOSS)
+    start_e = len(run.samples)
+    run.event(EVENT_APPLY, start_e - LINE + 500, lossless)
+    run.frame([[rng.randint(0, model.MAXVAL) for _ in range(LINE)] for _ in range(3)])
+
     after = model.encode_stream(run.stream(start_c), [run.model_settings(settings),
-                                                      run.model_settings(later)],
-                                loss_before=[1])
+                                                      run.model_settings(later),
+                                                      run.model_settings(lossless)],
+                                loss_before=[1, 7])
     # B's line 0 is coded in full here; the bench skips what the reset cut off
     full_before = model.encode_stream(run.stream(0, start_b + LINE),
                                       run.model_settings(settings), start_in_sync=True)
@@ -608,21 +620,35 @@ def resets():
     # core reset reports a loss
     run.event(EVENT_STATUS, start_c + 300, STATUS_APPLIED, STATUS_MARKER_ERR | STATUS_APPLIED)
     run.expect(after)
-    run.check_lines(after.records, run.line_starts()[-len(after.records) + 1:],
+
+    # Frame E gets no line checks: the bench holds its events while the clock
+    # is stopped, so a check there would read LINE_COUNT lines late.
+    run.check_lines(after.records[:6], run.line_starts()[-len(after.records) + 1:],
                     [run.sets[settings]["budget"], run.sets[later]["budget"]])
     nears = [record.near for record in after.records]
     if (after.records[0].near, after.records[4].lane, after.records[4].near) != (1, 1, 2):
         raise SystemExit("resets: frame C and D bounds %r" % nears)
     run.notes.append("nears after the reset %s" % "".join(str(n) for n in nears))
     resume = [start for start, record in run.lines if record.loss]
-    if len(resume) != 1:
-        raise SystemExit("resets: expected one line with the loss bit")
+    if len(resume) != 2:
+        raise SystemExit("resets: expected two lines with the loss bit")
     run.event(EVENT_DL_RESET, start_c + 1100, 8, resume[0])
     run.event(EVENT_STATUS, start_c + 2 * LINE + 1000, STATUS_OUTPUT_LOSS, STATUS_OUTPUT_LOSS)
+
+    # The clock stays stopped for three line periods. Lines 1 and 2 of E
+    # carry more words than the FIFO and the skid buffer hold, so the core
+    # stalls on a full FIFO before the clock comes back.
+    filling = sum(len(record.words) for record in after.records[7:9])
+    if filling < 1200:
+        raise SystemExit("resets: frame E lines 1 and 2 give only %d words" % filling)
+    run.event(EVENT_DL_CLOCK_STOP, start_e + 1500, 3 * (LINE + GAP), resume[1])
+    run.event(EVENT_STATUS, start_e + 2 * LINE + 1500, STATUS_OUTPUT_LOSS | STATUS_APPLIED,
+              STATUS_OUTPUT_LOSS | STATUS_APPLIED)
     run.events.sort(key=lambda event: event[1])
     run.flags = FLAG_STALLS_ALLOWED
     run.status = (STATUS_RUNNING, STATUS_ALL)
-    run.notes.append("post-reset from word %d, resume at word %d" % (post_reset, resume[0]))
+    run.notes.append("post-reset from word %d, resume at words %d and %d"
+                     % (post_reset, resume[0], resume[1]))
     return run
 
 
