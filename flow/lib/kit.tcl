@@ -7,6 +7,7 @@ set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_platform/lef/sg13g2_stdcell.lef
 set kit_site CoreSite
 set kit_rc_script $kit_platform/setRC.tcl
+set kit_rcx_rules $kit_platform/rcx_patterns.rules
 
 # Corners by role, with the SRAM's own name for the fast one
 set kit_corners {
@@ -43,4 +44,65 @@ set kit_dont_use {
     sg13g2_sighold
     sg13g2_dfrbp_2
     sg13g2_antennanp
+}
+
+# Wire corners
+# Sign-off extracts once with the kit's rules and reads the slow corner with
+# 1.12 times the capacitance and the fast one with 0.88 times. The flow's
+# estimates and its own extraction use the same factors, so that its repair
+# targets and its final report read what sign-off reads. With nominal
+# capacitance at both corners the final report read setup 0.39 ns better
+# than sign-off on the same database.
+set kit_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# The platform's wire and via estimates, with the capacitance of each
+# loaded corner scaled
+proc kit_wire_rc {roles} {
+    set handle [open $::kit_rc_script]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach role $roles {
+        set scale [dict get $::kit_cap_scale $role]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+                regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
+            }
+            if {[llength $roles] > 1} {
+                append line " -corner $role"
+            }
+            eval $line
+        }
+    }
+}
+
+# Extracts the routed database once and writes one SPEF for each corner,
+# PREFIX_slow.spef and so on, with the corner's capacitance unit
+proc kit_extract {prefix} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::kit_rcx_rules
+    write_spef $prefix.spef
+    set handle [open $prefix.spef]
+    set text [read $handle]
+    close $handle
+    file delete $prefix.spef
+    dict for {role scale} $::kit_cap_scale {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+            error "kit_extract: no capacitance unit line in $prefix.spef"
+        }
+        set handle [open ${prefix}_$role.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+    }
+}
+
+# Reads the SPEF of each loaded corner
+proc kit_read_spef {prefix roles} {
+    if {[llength $roles] > 1} {
+        foreach role $roles {
+            read_spef -corner $role ${prefix}_$role.spef
+        }
+    } else {
+        read_spef ${prefix}_$roles.spef
+    }
 }

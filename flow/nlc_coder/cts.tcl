@@ -7,7 +7,7 @@ stage_start cts
 read_views [list $sram_single $sram_dual] {slow fast}
 read_db $build/3_place.odb
 read_constraints $sdc_func
-source $kit_rc_script
+kit_wire_rc {slow fast}
 set_dont_use $kit_dont_use
 
 # Clock nets run on Metal4 and above, and are estimated there. Below Metal4

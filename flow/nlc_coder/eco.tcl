@@ -13,7 +13,7 @@ rename_cells_like_nets
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-source $kit_rc_script
+kit_wire_rc {slow fast}
 set clock_route_layers Metal4-TopMetal1
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set_dont_use $kit_dont_use
@@ -23,8 +23,7 @@ foreach {layer adjustment} $route_adjustments {
 
 # Parasitics extracted in a session of their own, since extraction drops
 # the router's patches from the database that this one writes
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+kit_read_spef $build/5_route {slow fast}
 report_corner_slack $build/reports/eco_before.corners.rpt
 
 # Pins and places of every net before the repair
@@ -48,24 +47,30 @@ foreach net [$block getNets] {
 # an untouched net's pin in the first try (DRT-1231).
 remove_fillers
 set locked {}
+set masters {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
 
 # Slew, capacitance and fanout against the kit's limits, then setup and
-# hold. Sign-off reads the slow corner with 1.12 times the extracted
-# capacitance and the fast one with 0.88 times, so the electrical repair
-# keeps 15% in hand and both timing repairs a margin of 0.1 ns over the
-# nominal extraction read here.
+# hold, on the corners' own extracted parasitics
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
-# New cells keep a site clear on each side: a hold buffer that abutted a
-# scan flop left its SCD pin with no access point (DRT-1231).
+# Resized cells are unlocked, since a wider cell overlapped its locked
+# neighbours and legalization could move neither (DPL-0033). New and
+# resized cells keep a site clear on each side: a hold buffer that abutted
+# a scan flop left its SCD pin with no access point (DRT-1231).
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

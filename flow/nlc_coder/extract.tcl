@@ -7,7 +7,5 @@ stage_start extract
 read_views [list $sram_single $sram_dual] {slow}
 read_db $build/5_route.odb
 rename_cells_like_nets
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+kit_extract $build/5_route
 puts [format "%s done in %.0f s" $::stage [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]

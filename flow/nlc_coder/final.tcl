@@ -22,16 +22,13 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 write_def $build/6_final.def
 write_db $build/6_final.odb
 
-# Parasitics from the flow platform's extraction rules, one set for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+# Parasitics, one SPEF for each corner
+kit_extract $build/6_final
 
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+kit_read_spef $build/6_final {slow fast}
 check_constraints
 report_clock_slack $build/reports/final.slack.rpt
 report_corner_slack $build/reports/final.corners.rpt

@@ -7,14 +7,69 @@ stage_start place
 read_views [list $sram_single $sram_dual]
 read_db $build/2_floorplan.odb
 read_constraints $sdc_func
-source $kit_rc_script
+kit_wire_rc slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $kit_dont_use
 
-# Global placement, first without the pins, which then move to their cells
+# Global placement in unit fences, first without the pins, which then move
+# to their cells
+source flow/nlc_coder/regions.tcl
 global_placement -skip_io -density $place_density
 source flow/nlc_coder/pins.tcl
+# Nets of more than 64 pins cross the fences, and the resizer inside
+# timing-driven placement stopped on one of them, the reset of the register
+# strip (RSZ-2008). They are left to the repair after global placement.
+set wide_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] > 64} {
+        $net setDoNotTouch 1
+        lappend wide_nets $net
+    }
+}
 global_placement -density $place_density -routability_driven -timing_driven
+foreach net $wide_nets {
+    $net setDoNotTouch 0
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Read capture at the pins
+# The line banks' and the FIFO's read data registers go under their pins,
+# past the pin-edge keep-out, ahead of legalization. Placed by their fanout,
+# line bank B's capture registers sat up to 300 um west of their pins and
+# those read nets broke the macro's 64 fF output limit (signoff-2).
+set dbu [$block getDbUnitsPerMicron]
+set keep_out [expr {round($macro_halo_pins * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^(line_buffer|output_fifo)\.} [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_x [lindex [$iterm getAvgXY] end-1]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set flop [$load getInst]
+            set master [$flop getMaster]
+            if {[$master findMTerm CLK] eq "NULL"} continue
+            if {[$inst getOrient] eq "MX"} {
+                set y [expr {[$box yMax] + $keep_out}]
+            } else {
+                set y [expr {[$box yMin] - $keep_out - [$master getHeight]}]
+            }
+            $flop setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "read capture registers at their pins: $moved"
 write_db $build/3_1_global.odb
 
 # Scan chains by location

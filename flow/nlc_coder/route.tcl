@@ -10,7 +10,7 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-source $kit_rc_script
+kit_wire_rc {slow fast}
 set clock_route_layers Metal4-TopMetal1
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
