@@ -23,11 +23,11 @@ SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 SYNTH_IN := $(RTL) $(SETUP) flow/nlc_coder/synth.tcl flow/nlc_coder/abc.script flow/nlc_coder/scan_map.v
 FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 	flow/nlc_coder/floorplan.tcl flow/nlc_coder/pdn.tcl flow/nlc_coder/pins.tcl
-PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/regions.tcl flow/nlc_coder/scan.tcl flow/nlc_coder/pins.tcl
+PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl flow/nlc_coder/pins.tcl
 CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
 ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/detail_route.tcl
 # The timing ECO runs between routing and the final database; ECO=0 leaves it out.
-ECO := 0
+ECO := 1
 ifeq ($(ECO),1)
 ROUTED := $(BUILD)/5_eco.odb
 else

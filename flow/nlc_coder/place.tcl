@@ -11,14 +11,14 @@ kit_wire_rc slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $kit_dont_use
 
-# Global placement in unit fences, first without the pins, which then move
-# to their cells
-source flow/nlc_coder/regions.tcl
+# Global placement, first without the pins, which then move to their cells
+set block [ord::get_db_block]
 global_placement -skip_io -density $place_density
 source flow/nlc_coder/pins.tcl
-# Nets of more than 64 pins cross the fences, and the resizer inside
-# timing-driven placement stopped on one of them, the reset of the register
-# strip (RSZ-2008). They are left to the repair after global placement.
+# Nets of more than 64 pins are left to the repair after global placement.
+# With the units fenced, the resizer inside timing-driven placement stopped
+# on one of them, the reset of the register strip (RSZ-2008), and the
+# placement without fences was measured with the same setting.
 set wide_nets {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getITermCount] > 64} {
@@ -29,12 +29,6 @@ foreach net [$block getNets] {
 global_placement -density $place_density -routability_driven -timing_driven
 foreach net $wide_nets {
     $net setDoNotTouch 0
-}
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
 }
 
 # Read capture at the pins
