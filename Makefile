@@ -60,11 +60,7 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-# Hand-off views, one session for each corner
-views: $(BUILD)/6_final.odb
-	for corner in slow typical fast; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/nlc_coder/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+include flow/nlc_coder/views.mk
 
 FORCE:
 

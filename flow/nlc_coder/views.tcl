@@ -1,44 +1,61 @@
-# nlc_coder hand-off views from the final database: abstract LEF, netlist,
-# constraints and a timing model for one corner (VIEW_CORNER: slow, typical
-# or fast). Each corner runs in a session of its own, because with several
-# corners loaded the fast model takes the slow clock-to-output delays.
+# nlc_coder hand-off views of the final database, one mode and corner a session
 source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
 
 set role $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $build/views
-file mkdir $views
+file mkdir $views/logs
 
 read_views [list $sram_single $sram_dual] $role
 read_db $build/6_final.odb
 
 # Layout and netlist views, once
-if {$role eq "slow"} {
+if {$role eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells $fill_cells $views/$design.v
+    set handle [open $views/logs/database.txt w]
+    puts $handle "instances [llength [[ord::get_db_block] getInsts]]"
+    close $handle
 }
 
-# Timing model at this corner
-# The model is written without the input drivers of the common constraints:
-# write_timing_model would count the driving cell into every arc, which
-# makes the block look slower to hold checks at the next level.
+# Parasitics of this corner, from the final stage
+set parasitics $build
+if {[info exists ::env(VIEW_PARASITICS)]} {
+    set parasitics $::env(VIEW_PARASITICS)
+}
+
+# Constraints without the input drivers
+# write_timing_model would count a port's driving cell into every arc of that
+# port, clocks included, so the drivers are left out here and set again
+# before the constraints are written out. The parasitics are read before the
+# constraints, so that the port budgets take their reference register from
+# the extracted clock arrival, and again after them, because OpenSTA times a
+# load set after the parasitics wrongly until they are read again.
+kit_read_spef $parasitics/6_final $role
 set ::clock_tree_built 1
-foreach file $sdc_func {
-    if {[file tail $file] eq "nlc_coder_common.sdc"} {
-        set handle [open $file]
-        set text [read $handle]
-        close $handle
-        regsub -line -all {^set_driving_cell .*$} $text {} text
-        eval $text
-    } else {
-        source $file
-    }
+set sdc_files [set sdc_$mode]
+set drivers {}
+foreach file $sdc_files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set drivers [concat $drivers [regexp -line -all -inline {^set_driving_cell .*$} $text]]
+    regsub -line -all {^set_driving_cell .*$} $text {} text
+    eval $text
 }
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
-if {$role eq "slow"} {
-    write_sdc -no_timestamp $views/$design.sdc
-}
+kit_read_spef $parasitics/6_final $role
+
+# Timing model
 set corner [dict get $kit_corners $role cells]
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: $role written to $views"
+write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
+
+# Constraints as read, drivers included
+if {$role eq "slow"} {
+    foreach line $drivers {
+        eval $line
+    }
+    write_sdc -no_timestamp $views/${design}_$mode.sdc
+}
+puts "views: $mode at $role written to $views"
