@@ -46,16 +46,15 @@ Results
 -------
 
 Setup at the slow corner with 1.12 times the wire capacitance, ideal clocks
-at placement and propagated after the tree (commit 06681e6 and its
-variants, 4 threads, scratch folders):
+at placement and propagated after the tree stage's repair (commit 06681e6
+and its variants, 4 threads, scratch folders):
 
 ================================= ================ =================
 placement                         at placement     after the tree
 ================================= ================ =================
 fences, not timing-driven         -7.015 ns        not run
-fences, timing-driven             -2.000 ns        -2.322 ns before
-                                                   repair, stopped
-                                                   after 20 minutes
+fences, timing-driven             -2.000 ns        -0.835 ns (-2.322
+                                                   before repair)
 fences as wide as the banks       GPL-0301         not run
 no fences, timing-driven          -0.303 ns        +0.319 ns
 ================================= ================ =================
