@@ -122,3 +122,12 @@ The same script with a limit of 1.0 ns fails, as it must:
 
    INSERTION_LIMIT=1.0 openroad -no_init -exit scripts/insertion_delay.tcl
    INSERTION FAIL: 5780 sinks later than 1.000 ns, the latest at 2.095 ns   (exit status 1)
+
+Correction
+----------
+
+The earliest insertion figure above is the FIFO's ``B_CLK``, a ``clk_dl``
+pin, which the insertion script of that commit counted among the
+``clk_core`` sinks. The script was corrected at commit 7f3ffa5; on the
+eco-2 database the earliest ``clk_core`` sink, the FIFO's ``A_CLK``, arrives
+at 1.504 ns at the slow corner.

@@ -94,3 +94,12 @@ The design area is 2,672,926 um² (53% of the core), up from 2,650,355 um² on
 route-1 by the hold buffers. Insertion delay to ``clk_core`` sinks is 0.685
 to 2.073 ns (cap 2.7 ns), and the 110 pixel-port registers arrive within
 0.058 ns of each other.
+
+Correction
+----------
+
+The earliest insertion figure above is the FIFO's ``B_CLK``, a ``clk_dl``
+pin, which the insertion script of that commit counted among the
+``clk_core`` sinks. The script was corrected at commit 7f3ffa5; on the
+eco-2 database the earliest ``clk_core`` sink, the FIFO's ``A_CLK``, arrives
+at 1.504 ns at the slow corner.

@@ -105,3 +105,12 @@ Unchecked: the DRC back-end rules, and mutants, goals and record in a run
 of their own on this database (mutants pass in every CI run). The IR figure is the block's share only: it
 takes every TopMetal1 pin shape as an ideal supply, while the chip's grid
 adds its own drop on top.
+
+Correction
+----------
+
+The earliest insertion figure above is the FIFO's ``B_CLK``, a ``clk_dl``
+pin, which the insertion script of that commit counted among the
+``clk_core`` sinks. The script was corrected at commit 7f3ffa5; on the
+eco-2 database the earliest ``clk_core`` sink, the FIFO's ``A_CLK``, arrives
+at 1.504 ns at the slow corner.

@@ -126,3 +126,12 @@ synchronizer's first stage, which the clock keeps sampling during a reset,
 so only a reset pulse with no clock edge in it would show them. Survivor 28
 needs 32,768 lines, and survivor 11 a virtual buffer level above 2^20 bits.
 Survivors 19, 94 and 96 have not been looked into.
+
+Correction
+----------
+
+The earliest insertion figure above is the FIFO's ``B_CLK``, a ``clk_dl``
+pin, which the insertion script of that commit counted among the
+``clk_core`` sinks. The script was corrected at commit 7f3ffa5; on the
+eco-2 database the earliest ``clk_core`` sink, the FIFO's ``A_CLK``, arrives
+at 1.504 ns at the slow corner.
