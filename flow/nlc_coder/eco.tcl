@@ -93,13 +93,20 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+if {$touched > 0} {
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-route_with_retries $build/reports/eco.drc.rpt
-# One net was left over the antenna ratio after the ECO's route (eco-2).
-repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt
+
+# A detailed route here works through the whole block (41 minutes in eco-2),
+# so it runs only when a net changed. One net was left over the antenna
+# ratio after the ECO's route (eco-2), hence the antenna rounds.
+if {$touched > 0} {
+    route_with_retries $build/reports/eco.drc.rpt
+    repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt
+}
 
 save_stage 5_eco
