@@ -56,7 +56,9 @@ Other findings
   in eco-2 with a different set of new cells. After the retry it worked
   through the whole block (14,471, 1,849, 1,425, 16, 2 and 0 violations by
   iteration), as the main route does (14,874 violations after its first
-  iteration on route-3), so a detailed route after an ECO costs as much as
-  the route stage's own. The ECO now skips it when no net changed.
+  iteration on route-3). A detailed route after a small change that does
+  not stop first stays incremental: route-3's first antenna round started
+  from 104 violations. The cost is in the retry after DRT-1231. The ECO
+  now also skips the route when no net changed.
 * The first antenna round found 4 nets, and a further full route would have
   followed.
