@@ -26,8 +26,10 @@ FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl flow/nlc_coder/pins.tcl
 CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
 ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/detail_route.tcl
-# The timing ECO runs between routing and the final database; ECO=0 leaves it out.
-ECO := 1
+# The timing ECO runs between routing and the final database when ECO=1.
+# It is left out by default: after a DRT-1231 stop, its retried detailed
+# route ended with 5,611 violations on route-3 (runs/route-3.rst).
+ECO := 0
 ifeq ($(ECO),1)
 ROUTED := $(BUILD)/5_eco.odb
 else
