@@ -13,3 +13,9 @@ route-2 global,92a83f8,no,global route,-0.659,-19.944,-0.002,0,,,route-2.rst
 route-2 final,92a83f8,no,GDS (extracted),0.446,0.000,0.027,0,0,2672926,route-2.rst
 signoff-2,92a83f8,no,GDS (sign-off extraction),0.058,0.000,-0.000447,0,0,2672926,signoff-2.rst
 eco-2,92a83f8,yes,ECO on route-2 (partial sign-off),-0.211,-0.563,0.029,,0 (router),2673351,eco-2.rst
+placement-fences,06681e6,no,placement (scratch),-2.000,-73.831,,,,,placement-fences-1.rst
+eco-3,06681e6,no,ECO on route-2 (stopped in antenna round),0.058,0.000,-0.000,,,,eco-3.rst
+route-3 tree,f6bbaf4,no,clock tree,0.319,0.000,0.150,,,2689348,route-3.rst
+route-3 global,f6bbaf4,no,global route,-0.797,-37.541,0.035,0,,,route-3.rst
+route-3 eco,dc9319f,no,ECO on route-3 (route failed),0.252,0.000,-0.008,,5611 (router),,route-3.rst
+route-3 final,43ae330,no,GDS (extracted),0.252,0.000,-0.008,0,0,2690606,route-3.rst
