@@ -6,13 +6,11 @@ them, one for each focal-plane tap. Each is placed and powered like any other
 macro. These notes give what the chip level needs from the block and what
 the block expects of the chip.
 
-Figures are labelled with the run that measured them. Those from the
-sign-off runs (runs/signoff-2.rst, commit 92a83f8, route-2's database) are
-the latest complete ones. Figures marked *eco-2* were measured for these
-notes on the eco-2 database (runs/eco-2.rst), which is a trial database and
-not a release, with its extraction read at 1.12, 1.0 and 0.88 times the
-capacitance for the slow, typical and fast corners. They are refreshed from
-the release database by ``make views check-timing-model``.
+Figures are labelled with the run that measured them. The release
+database is route-3 (runs/route-3.rst), signed off as far as it goes by
+signoff-3 (runs/signoff-3.rst, flow of commit 01538a0), and the views and
+their checks were built from it. Both are refreshed by ``make signoff
+views check-timing-model`` from a later database.
 
 Views
 -----
@@ -53,7 +51,7 @@ The SDC files are the project's constraints as the tool read them on the
 final database and wrote them out, so they source nothing from the tool
 installation. Their port delays refer to the register nearest the mean
 clock arrival (``-reference_pin``), chosen on the slow corner's parasitics.
-Read on the eco-2 database at the slow corner, each of them gives the same
+Read on the eco-2 trial database at the slow corner, each of them gave the same
 worst setup and hold slack for every clock as the project's constraint
 files. write_abstract_lef leaves out antenna figures, so
 scripts/abstract_antenna.py adds them to the abstract from the database and
@@ -128,15 +126,15 @@ every TopMetal1 pin shape held at the supply:
 =============================== ====================== ======================
 figure                          value                  run
 =============================== ====================== ======================
-worst rail, block only          0.105% (1.26 mV)       signoff-2
-power on the workload           69.4 mW per block      signoff-2
-left to the chip's grid         2.895% (34.7 mV)       3% less the block's share
+worst rail, block only          0.13% (1.58 mV)        signoff-3
+power on the workload           70.1 mW per block      signoff-3
+left to the chip's grid         2.87% (34.4 mV)        3% less the block's share
 =============================== ====================== ======================
 
 The chip's drop is counted to the block's stripes, including the drop along
 each stripe between two TopMetal2 straps, so every stripe must be crossed
 and the straps must be close enough along it. The twelve blocks draw about
-0.83 W together on that workload (typical corner).
+0.84 W together on that workload (typical corner).
 
 Clocks and insertion delay
 --------------------------
@@ -155,20 +153,21 @@ the block is synchronized, so the chip needs no constraint between them.
 The tap deserializer's clock must arrive as late as the block's registers,
 because the pixel port budgets count from the mean ``clk_core`` arrival at
 the registers. The limit is 2.7 ns at the slow corner to every register and
-SRAM clock pin. Sign-off's insertion script measured 0.685 to 2.073 ns, mean
-1.853 ns, at the slow corner (signoff-2, nominal capacitance), with the 110
-pixel-port registers within 0.058 ns of each other. At all three corners, on
-the eco-2 database, over all 5,780 ``clk_core`` sinks, from the clock edge
-at the pin (min / mean / max, ns):
+SRAM clock pin. The project's insertion script measured 1.549 to 2.454 ns,
+mean 2.047 ns, at the slow corner with its extracted parasitics (route-3,
+the release database), with the 110 pixel-port registers spread over
+0.149 ns and none farther than 0.096 ns from their mean. At all three
+corners, over all 5,780 ``clk_core`` sinks, from the clock edge at the pin
+(min / mean / max, ns):
 
-.. table:: clk_core insertion delay, eco-2
+.. table:: clk_core insertion delay, route-3 database (release 1.0)
 
    ======= ===================== ===================== ===========================
    corner  ideal edge, no OCV    5% OCV                5% OCV, sg13g2_buf_4 driver
    ======= ===================== ===================== ===========================
-   slow    1.234 / 1.617 / 1.834 1.172 / 1.698 / 1.926 1.361 / 1.907 / 2.134
-   typical 0.848 / 1.082 / 1.238 0.805 / 1.136 / 1.300 0.906 / 1.248 / 1.412
-   fast    0.625 / 0.776 / 0.903 0.594 / 0.815 / 0.948 0.649 / 0.875 / 1.009
+   slow    1.327 / 1.801 / 2.188 1.261 / 1.891 / 2.297 1.401 / 2.047 / 2.454
+   typical 0.910 / 1.204 / 1.508 0.864 / 1.264 / 1.583 0.943 / 1.352 / 1.671
+   fast    0.673 / 0.865 / 1.118 0.640 / 0.909 / 1.174 0.681 / 0.955 / 1.220
    ======= ===================== ===================== ===========================
 
 The last column is the block's own constraint, with the pin driven by an
@@ -256,7 +255,7 @@ Metal fill and density
 
 The block is delivered without metal or active fill. Its rows hold filler
 cells, but nothing else was added, and no density check was run at block
-level (signoff-2's DRC ran the main and extra rules without density). The
+level (signoff-3's DRC ran the main and extra rules without density). The
 chip's fill step must cover the block area, and the density rules are met
 and checked at the chip level.
 
@@ -273,73 +272,73 @@ hold, latest clock-to-output or the clock tree path.
 ``make check-timing-model-negative`` adds 0.2 ns to one hold figure of a copy
 of the fast model and must fail.
 
-.. table:: Port timing in ns, eco-2 database
+.. table:: Port timing in ns, route-3 database (release 1.0)
 
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
    mode  interface port           figure        slow flat slow model slow OCV typical flat typical model typical OCV fast flat fast model fast OCV
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
-   func  pixel     pix_valid      setup         2.358     2.358      2.615    1.267        1.267         1.425       0.711     0.711      0.814
-   func  pixel     pix_valid      hold          0.279     0.279      0.410    0.254        0.254         0.338       0.246     0.246      0.304
-   func  pixel     pix_data[0]    setup         -0.338    -0.338     -0.213   -0.283       -0.283        -0.202      -0.261    -0.261     -0.204
-   func  pixel     pix_data[0]    hold          0.474     0.474      0.597    0.368        0.368         0.448       0.299     0.299      0.356
-   func  pixel     pix_data[11]   setup         -0.333    -0.333     -0.209   -0.280       -0.280        -0.199      -0.258    -0.258     -0.201
-   func  pixel     pix_data[11]   hold          0.464     0.464      0.587    0.362        0.362         0.443       0.295     0.295      0.353
-   func  pixel     pix_eol        setup         1.173     1.173      1.372    0.614        0.614         0.737       0.319     0.319      0.402
-   func  pixel     pix_eol        hold          0.638     0.638      0.753    0.458        0.458         0.534       0.369     0.369      0.424
-   func  pixel     pix_eof        setup         1.240     1.240      1.443    0.650        0.650         0.775       0.343     0.343      0.427
-   func  pixel     pix_eof        hold          0.615     0.615      0.726    0.440        0.440         0.513       0.346     0.346      0.401
-   func  pixel     pix_ready      output max    2.748     2.748      2.886    1.758        1.757         1.846       1.207     1.207      1.268
-   func  pixel     pix_ready      output min    2.656     2.656      2.523    1.701        1.700         1.615       1.176     1.175      1.117
-   func  downlink  dl_ready       setup         1.707     1.707      1.828    1.019        1.019         1.095       0.631     0.631      0.682
-   func  downlink  dl_ready       hold          -0.079    -0.079     -0.035   -0.021       -0.021        0.007       0.005     0.005      0.025
-   func  downlink  dl_valid       output max    1.222     1.221      1.283    0.783        0.783         0.823       0.539     0.538      0.566
-   func  downlink  dl_valid       output min    1.164     1.163      1.105    0.745        0.745         0.708       0.514     0.513      0.488
-   func  downlink  dl_data[0]     output max    1.626     1.625      1.707    1.041        1.040         1.093       0.720     0.720      0.756
-   func  downlink  dl_data[0]     output min    1.623     1.623      1.542    1.039        1.038         0.987       0.717     0.716      0.681
-   func  downlink  dl_data[31]    output max    1.153     1.153      1.211    0.737        0.736         0.773       0.506     0.505      0.531
-   func  downlink  dl_data[31]    output min    1.109     1.108      1.054    0.711        0.710         0.675       0.489     0.488      0.464
-   func  AHB       ahb_hsel       setup         0.288     0.288      0.354    0.141        0.141         0.183       0.071     0.071      0.100
-   func  AHB       ahb_hsel       hold          0.031     0.031      0.087    0.039        0.039         0.075       0.056     0.056      0.080
-   func  AHB       ahb_haddr[2]   setup         0.009     0.009      0.059    -0.034       -0.034        -0.001      -0.046    -0.046     -0.024
-   func  AHB       ahb_haddr[2]   hold          0.166     0.166      0.214    0.123        0.123         0.153       0.108     0.108      0.129
-   func  AHB       ahb_htrans[1]  setup         0.286     0.286      0.352    0.140        0.140         0.181       0.070     0.070      0.099
-   func  AHB       ahb_htrans[1]  hold          0.033     0.033      0.089    0.040        0.040         0.076       0.057     0.057      0.081
-   func  AHB       ahb_hwrite     setup         0.655     0.655      0.739    0.377        0.377         0.430       0.235     0.235      0.272
-   func  AHB       ahb_hwrite     hold          -0.459    -0.459     -0.379   -0.266       -0.266        -0.215      -0.153    -0.153     -0.118
-   func  AHB       ahb_hwdata[0]  setup         1.192     1.192      1.302    0.700        0.700         0.768       0.418     0.418      0.464
-   func  AHB       ahb_hwdata[0]  hold          -0.294    -0.294     -0.217   -0.155       -0.155        -0.106      -0.082    -0.082     -0.049
-   func  AHB       ahb_hready     setup         1.391     1.391      1.465    0.785        0.785         0.858       0.483     0.483      0.532
-   func  AHB       ahb_hready     hold          0.028     0.028      0.084    0.038        0.038         0.073       0.055     0.055      0.080
-   func  AHB       ahb_hresetn    setup         2.177     2.177      2.337    1.294        1.294         1.393       0.789     0.789      0.854
-   func  AHB       ahb_hresetn    hold          -0.298    -0.298     -0.225   -0.157       -0.157        -0.111      -0.089    -0.089     -0.057
-   func  AHB       ahb_hreadyout  output max    1.448     1.448      1.521    0.912        0.911         0.957       0.618     0.617      0.649
-   func  AHB       ahb_hreadyout  output min    1.431     1.430      1.359    0.901        0.900         0.856       0.610     0.609      0.579
-   func  AHB       ahb_hresp      output max    1.784     1.784      1.873    1.133        1.133         1.190       0.779     0.778      0.818
-   func  AHB       ahb_hresp      output min    1.778     1.778      1.689    1.130        1.129         1.073       0.776     0.775      0.737
-   func  AHB       ahb_hrdata[0]  output max    2.850     2.850      2.993    1.733        1.733         1.820       1.132     1.132      1.189
-   func  AHB       ahb_hrdata[0]  output min    1.613     2.693      1.532    1.012        1.662         0.962       0.679     1.089      0.645
-   func  AHB       ahb_hrdata[15] output max    3.154     3.154      3.312    1.950        1.950         2.048       1.269     1.269      1.333
-   func  AHB       ahb_hrdata[15] output min    1.606     2.806      1.525    1.003        1.726         0.953       0.674     1.130      0.640
-   func  status    sts_irq        output max    1.343     1.343      1.410    0.849        0.849         0.891       0.577     0.576      0.606
-   func  status    sts_irq        output min    1.297     1.297      1.232    0.822        0.822         0.781       0.558     0.558      0.531
-   func  clock     clk_core       insertion min 1.234     1.234      1.172    0.848        0.847         0.805       0.625     0.625      0.594
-   func  clock     clk_core       insertion max 1.834     1.834      1.926    1.238        1.238         1.300       0.903     0.903      0.948
-   shift scan      scan_in[0]     setup         -1.119    -1.119     -1.030   -0.767       -0.767        -0.709      -0.555    -0.555     -0.514
-   shift scan      scan_in[0]     hold          1.238     1.238      1.327    0.833        0.833         0.891       0.602     0.602      0.643
-   shift scan      scan_in[5]     setup         -0.513    -0.513     -0.394   -0.407       -0.407        -0.328      -0.324    -0.324     -0.269
-   shift scan      scan_in[5]     hold          0.679     0.679      0.795    0.494        0.494         0.571       0.382     0.382      0.436
-   shift scan      scan_in[6]     setup         -0.169    -0.169     -0.126   -0.137       -0.137        -0.109      -0.115    -0.115     -0.095
-   shift scan      scan_in[6]     hold          0.291     0.291      0.334    0.202        0.202         0.230       0.162     0.162      0.182
-   shift scan      scan_in[7]     setup         0.884     0.884      0.958    0.532        0.532         0.580       0.345     0.345      0.378
-   shift scan      scan_in[7]     hold          -0.698    -0.698     -0.628   -0.435       -0.435        -0.389      -0.281    -0.281     -0.249
-   shift scan      scan_out[0]    output max    3.646     3.646      3.828    2.265        2.265         2.379       1.470     1.470      1.544
-   shift scan      scan_out[0]    output min    3.352     3.352      3.184    2.058        2.058         1.955       1.360     1.359      1.292
-   shift scan      scan_out[5]    output max    3.004     3.004      3.155    1.952        1.951         2.049       1.347     1.347      1.415
-   shift scan      scan_out[5]    output min    2.914     2.914      2.768    1.893        1.893         1.798       1.313     1.313      1.248
-   shift scan      scan_out[6]    output max    1.966     1.965      2.064    1.212        1.211         1.272       0.791     0.791      0.831
-   shift scan      scan_out[6]    output min    1.811     1.810      1.720    1.104        1.104         1.049       0.732     0.731      0.695
-   shift scan      scan_out[7]    output max    1.936     1.935      2.032    1.262        1.262         1.325       0.876     0.875      0.919
-   shift scan      scan_out[7]    output min    1.875     1.874      1.781    1.232        1.231         1.170       0.852     0.851      0.809
+   func  pixel     pix_valid      setup         2.616     2.616      2.901    1.442        1.442         1.616       0.755     0.755      0.866
+   func  pixel     pix_valid      hold          0.496     0.496      0.632    0.393        0.393         0.479       0.346     0.346      0.405
+   func  pixel     pix_data[0]    setup         -0.460    -0.460     -0.326   -0.358       -0.358        -0.271      -0.309    -0.309     -0.249
+   func  pixel     pix_data[0]    hold          0.585     0.585      0.718    0.436        0.436         0.522       0.347     0.347      0.407
+   func  pixel     pix_data[11]   setup         -0.486    -0.486     -0.353   -0.372       -0.372        -0.286      -0.318    -0.318     -0.258
+   func  pixel     pix_data[11]   hold          0.616     0.616      0.748    0.454        0.454         0.539       0.355     0.355      0.415
+   func  pixel     pix_eol        setup         0.762     0.762      0.956    0.388        0.388         0.512       0.192     0.192      0.276
+   func  pixel     pix_eol        hold          0.831     0.831      0.954    0.575        0.575         0.656       0.439     0.439      0.497
+   func  pixel     pix_eof        setup         0.747     0.747      0.940    0.381        0.381         0.503       0.183     0.183      0.266
+   func  pixel     pix_eof        hold          0.847     0.847      0.969    0.584        0.584         0.665       0.449     0.449      0.507
+   func  pixel     pix_ready      output max    3.161     3.161      3.319    1.982        1.982         2.081       1.326     1.325      1.392
+   func  pixel     pix_ready      output min    3.030     3.030      2.879    1.897        1.896         1.802       1.283     1.283      1.219
+   func  downlink  dl_ready       setup         2.038     2.038      2.176    1.213        1.213         1.298       0.741     0.741      0.797
+   func  downlink  dl_ready       hold          -0.091    -0.091     -0.045   -0.020       -0.020        0.010       0.013     0.013      0.034
+   func  downlink  dl_valid       output max    1.234     1.233      1.295    0.798        0.798         0.838       0.554     0.553      0.581
+   func  downlink  dl_valid       output min    1.176     1.175      1.117    0.760        0.760         0.722       0.528     0.528      0.502
+   func  downlink  dl_data[0]     output max    1.151     1.150      1.208    0.743        0.742         0.780       0.515     0.514      0.541
+   func  downlink  dl_data[0]     output min    1.109     1.108      1.053    0.719        0.718         0.683       0.498     0.498      0.474
+   func  downlink  dl_data[31]    output max    1.193     1.192      1.252    0.765        0.764         0.803       0.526     0.526      0.553
+   func  downlink  dl_data[31]    output min    1.145     1.144      1.087    0.736        0.735         0.699       0.507     0.506      0.482
+   func  AHB       ahb_hsel       setup         0.287     0.287      0.353    0.141        0.141         0.183       0.070     0.070      0.100
+   func  AHB       ahb_hsel       hold          0.055     0.055      0.111    0.052        0.052         0.087       0.063     0.063      0.087
+   func  AHB       ahb_haddr[2]   setup         0.104     0.104      0.161    0.017        0.017         0.053       -0.015    -0.015     0.009
+   func  AHB       ahb_haddr[2]   hold          0.120     0.120      0.172    0.095        0.095         0.128       0.096     0.096      0.118
+   func  AHB       ahb_htrans[1]  setup         0.284     0.284      0.350    0.138        0.138         0.180       0.068     0.068      0.097
+   func  AHB       ahb_htrans[1]  hold          0.058     0.058      0.114    0.054        0.054         0.090       0.065     0.065      0.089
+   func  AHB       ahb_hwrite     setup         0.647     0.647      0.731    0.372        0.372         0.426       0.231     0.231      0.268
+   func  AHB       ahb_hwrite     hold          -0.449    -0.449     -0.368   -0.260       -0.260        -0.209      -0.149    -0.149     -0.114
+   func  AHB       ahb_hwdata[0]  setup         1.779     1.779      1.911    1.015        1.015         1.096       0.598     0.598      0.652
+   func  AHB       ahb_hwdata[0]  hold          -0.283    -0.283     -0.205   -0.140       -0.140        -0.090      -0.065    -0.065     -0.030
+   func  AHB       ahb_hready     setup         1.534     1.534      1.654    0.875        0.875         0.954       0.536     0.536      0.589
+   func  AHB       ahb_hready     hold          0.058     0.058      0.114    0.054        0.054         0.090       0.064     0.064      0.089
+   func  AHB       ahb_hresetn    setup         1.559     1.559      1.690    0.903        0.903         0.984       0.520     0.522      0.573
+   func  AHB       ahb_hresetn    hold          0.060     0.060      0.117    0.075        0.075         0.111       0.083     0.083      0.108
+   func  AHB       ahb_hreadyout  output max    1.355     1.355      1.423    0.861        0.861         0.904       0.589     0.589      0.619
+   func  AHB       ahb_hreadyout  output min    1.325     1.325      1.259    0.842        0.841         0.799       0.577     0.576      0.548
+   func  AHB       ahb_hresp      output max    1.804     1.803      1.894    1.144        1.143         1.201       0.786     0.785      0.825
+   func  AHB       ahb_hresp      output min    1.800     1.799      1.710    1.141        1.140         1.084       0.782     0.782      0.743
+   func  AHB       ahb_hrdata[0]  output max    3.379     3.378      3.548    2.037        2.037         2.139       1.315     1.315      1.381
+   func  AHB       ahb_hrdata[0]  output min    1.654     3.265      1.571    1.036        1.986         0.984       0.694     1.282      0.659
+   func  AHB       ahb_hrdata[15] output max    2.969     2.968      3.117    1.831        1.830         1.922       1.193     1.192      1.252
+   func  AHB       ahb_hrdata[15] output min    1.541     2.601      1.464    0.969        1.599         0.920       0.656     1.050      0.623
+   func  status    sts_irq        output max    1.784     1.784      1.873    1.133        1.133         1.190       0.779     0.778      0.818
+   func  status    sts_irq        output min    1.776     1.776      1.687    1.128        1.128         1.072       0.776     0.776      0.737
+   func  clock     clk_core       insertion min 1.327     1.327      1.261    0.910        0.910         0.864       0.673     0.673      0.640
+   func  clock     clk_core       insertion max 2.188     2.188      2.297    1.508        1.508         1.583       1.118     1.118      1.174
+   shift scan      scan_in[0]     setup         -1.142    -1.142     -1.039   -0.801       -0.801        -0.734      -0.592    -0.592     -0.544
+   shift scan      scan_in[0]     hold          1.281     1.281      1.382    0.875        0.875         0.941       0.644     0.644      0.691
+   shift scan      scan_in[5]     setup         -0.696    -0.696     -0.573   -0.540       -0.540        -0.458      -0.428    -0.428     -0.370
+   shift scan      scan_in[5]     hold          0.856     0.856      0.976    0.625        0.625         0.704       0.484     0.484      0.541
+   shift scan      scan_in[6]     setup         -0.182    -0.182     -0.139   -0.143       -0.143        -0.116      -0.119    -0.119     -0.099
+   shift scan      scan_in[6]     hold          0.304     0.304      0.347    0.209        0.209         0.237       0.167     0.167      0.186
+   shift scan      scan_in[7]     setup         0.838     0.838      0.908    0.511        0.511         0.557       0.337     0.337      0.369
+   shift scan      scan_in[7]     hold          -0.661    -0.661     -0.594   -0.418       -0.418        -0.375      -0.275    -0.275     -0.244
+   shift scan      scan_out[0]    output max    3.052     3.051      3.204    1.936        1.936         2.033       1.308     1.308      1.374
+   shift scan      scan_out[0]    output min    2.913     2.913      2.767    1.847        1.847         1.754       1.256     1.255      1.193
+   shift scan      scan_out[5]    output max    3.342     3.342      3.509    2.179        2.179         2.288       1.523     1.523      1.599
+   shift scan      scan_out[5]    output min    3.222     3.222      3.061    2.103        2.103         1.998       1.478     1.477      1.404
+   shift scan      scan_out[6]    output max    1.725     1.725      1.811    1.087        1.087         1.141       0.734     0.734      0.771
+   shift scan      scan_out[6]    output min    1.656     1.656      1.573    1.043        1.042         0.991       0.709     0.709      0.674
+   shift scan      scan_out[7]    output max    2.096     2.096      2.201    1.345        1.345         1.412       0.924     0.924      0.970
+   shift scan      scan_out[7]    output min    2.018     2.018      1.917    1.298        1.298         1.233       0.894     0.894      0.849
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
 
 *flat* is the flat block without derates, which is what
@@ -355,11 +354,11 @@ Known limits of the views
 * The models have no OCV derates. The chip's 5% derate on cell delays
   restores the clock-to-output figure, but setup and hold at the inputs
   grow by up to the difference between the *OCV* and *flat* columns above
-  (0.26 ns setup at ``pix_valid``, slow), which the chip must add as margin
+  (0.29 ns setup at ``pix_valid``, slow), which the chip must add as margin
   or take from a flat run.
 * Each output has one clock-to-output arc, the latest path. Where an output
   has a shorter path too, the model overstates its earliest change, by
-  1.08 ns at ``ahb_hrdata[0]`` and 1.20 ns at ``ahb_hrdata[15]`` at the
+  1.61 ns at ``ahb_hrdata[0]`` and 1.06 ns at ``ahb_hrdata[15]`` at the
   slow corner, which is optimistic for hold at the receiving register. For hold at such outputs, time the block
   flat with its netlist and SPEF.
 * Setup and hold are single values for an ideal input edge. The input

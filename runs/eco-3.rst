@@ -1,5 +1,5 @@
 Timing ECO on route-2 with the corners' own parasitics
-=====================================================
+======================================================
 
 ``extract.tcl`` and ``eco.tcl`` of commit 06681e6 were run on route-2's
 routed database in a scratch folder (4 threads), to see why eco-2 lost
