@@ -26,16 +26,14 @@ FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl flow/nlc_coder/pins.tcl
 CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
 ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/detail_route.tcl
-# The timing ECO runs between routing and the final database when ECO=1.
-# It is left out by default: after a DRT-1231 stop, its retried detailed
-# route ended with 5,611 violations on route-3 (runs/route-3.rst).
-ECO := 0
+# The timing ECO runs between routing and the final database; ECO=0 leaves it out.
+ECO := 1
 ifeq ($(ECO),1)
 ROUTED := $(BUILD)/5_eco.odb
 else
 ROUTED := $(BUILD)/5_route.odb
 endif
-ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl flow/nlc_coder/detail_route.tcl
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/eco_route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl flow/nlc_coder/detail_route.tcl
 FINAL_IN := $(ROUTED) $(SETUP) $(SDC) flow/nlc_coder/final.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
 
 # Runs a stage, logging it and its wall time
@@ -99,9 +97,13 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/nlc_coder/route.tcl)
 
+# Each detailed route attempt of the ECO starts a new session. One that exits
+# with 3 has listed the nets of pins without access point, and the next
+# attempt routes them afresh.
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,$(OPENROAD) flow/nlc_coder/extract.tcl)
 	$(call run_stage,5_eco,$(OPENROAD) flow/nlc_coder/eco.tcl)
+	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(OPENROAD) flow/nlc_coder/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) flow/nlc_coder/final.tcl)

@@ -79,3 +79,11 @@ antenna round, and the ECO left the default flow (``ECO := 0``, commit
 43ae330). Its repairs are what this block needs: hold at one
 endpoint, slew at 10 pins, capacitance at 2 and fanout at 1, all in
 signoff/pending.
+
+Correction
+----------
+
+The cause of the ECO's failed route was found afterwards (runs/eco-4.rst):
+the ECO repaired antennas ahead of its detailed route, on a database that
+still held detailed wires, and that left global-route wires on 123 of the
+124 rerouted nets. The pin without access point was on one of them.

@@ -20,3 +20,4 @@ route-3 global,f6bbaf4,no,global route,-0.797,-37.541,0.035,0,,,route-3.rst
 route-3 eco,dc9319f,no,ECO on route-3 (route failed),0.252,0.000,-0.008,,5611 (router),,route-3.rst
 route-3 final,43ae330,no,GDS (extracted),0.252,0.000,-0.008,0,0,2690606,route-3.rst
 signoff-3,01538a0,no,GDS (sign-off extraction),0.252,0.000,-0.008355,0,0,2690606,signoff-3.rst
+eco-4,after 5fd82aa,yes,ECO on route-3 (scratch; flow's final stage),0.251,0.000,0.097,,0 (router),,eco-4.rst

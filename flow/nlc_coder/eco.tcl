@@ -93,20 +93,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
-if {$touched > 0} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-}
+
+# Antennas are repaired only after the detailed route. On a database that
+# holds detailed wires, repair_antennas takes those as its source (GRT-0121)
+# and left global-route wires, through the gcell centres and off the grid,
+# on 123 of the 124 nets rerouted on route-3. The detailed route met them as
+# 5,606 violations.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
 
-# A detailed route here works through the whole block (41 minutes in eco-2),
-# so it runs only when a net changed. One net was left over the antenna
-# ratio after the ECO's route (eco-2), hence the antenna rounds.
-if {$touched > 0} {
-    route_with_retries $build/reports/eco.drc.rpt
-    repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt
-}
-
-save_stage 5_eco
+# Database for the detailed route, which eco_route.tcl runs in a session of
+# its own
+write_db $build/5_eco_global.odb
+close [open $build/eco_retry_nets.txt w]
+puts [format "%s done in %.0f s" $::stage [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]

@@ -33,37 +33,71 @@ foreach net $wide_nets {
 
 # Read capture at the pins
 # The line banks' and the FIFO's read data registers go under their pins,
-# past the pin-edge keep-out, ahead of legalization. Placed by their fanout,
+# past the pin-edge keep-out, ahead of legalization, with the one or two
+# gates in front of a register where the data pass them. Placed by their fanout,
 # line bank B's capture registers sat up to 300 um west of their pins and
-# those read nets broke the macro's 64 fF output limit (signoff-2).
+# broke the macro's 64 fF output limit (signoff-2), and the FIFO's B_DOUT[9],
+# whose register sits behind such a gate, reached 80 fF (signoff-3).
 set dbu [$block getDbUnitsPerMicron]
-set keep_out [expr {round($macro_halo_pins * $dbu)}]
+
+proc is_register {inst} {
+    expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+
+proc place_at_pin {cell macro pin_x row} {
+    set box [$macro getBBox]
+    set master [$cell getMaster]
+    set keep_out [expr {round($::macro_halo_pins * $::dbu)}]
+    set height [$master getHeight]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + $keep_out + $row * $height}]
+    } else {
+        set y [expr {[$box yMin] - $keep_out - ($row + 1) * $height}]
+    }
+    $cell setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+}
+
 set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {^(line_buffer|output_fifo)\.} [string map {\\ {}} [$inst getName]]]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    if {![regexp {^(line_buffer|output_fifo)\.} [string map {\\ {}} [$macro getName]]]} continue
+    foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set pin_x [lindex [$iterm getAvgXY] end-1]
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
-            set flop [$load getInst]
-            set master [$flop getMaster]
-            if {[$master findMTerm CLK] eq "NULL"} continue
-            if {[$inst getOrient] eq "MX"} {
-                set y [expr {[$box yMax] + $keep_out}]
-            } else {
-                set y [expr {[$box yMin] - $keep_out - [$master getHeight]}]
+
+            # Gates with a single load, up to two deep, lead to the register
+            set chain {}
+            set cell [$load getInst]
+            while {![is_register $cell] && [llength $chain] < 2} {
+                lappend chain $cell
+                set next_loads {}
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    foreach next [[$output getNet] getITerms] {
+                        if {[$next isInputSignal]} {
+                            lappend next_loads [$next getInst]
+                        }
+                    }
+                }
+                if {[llength $next_loads] != 1} break
+                set cell [lindex $next_loads 0]
             }
-            $flop setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
-            incr moved
+            if {![is_register $cell]} continue
+            lappend chain $cell
+            set row 0
+            foreach member $chain {
+                place_at_pin $member $macro $pin_x $row
+                incr row
+                incr moved
+            }
         }
     }
 }
-puts "read capture registers at their pins: $moved"
+puts "read capture cells at their pins: $moved"
 write_db $build/3_1_global.odb
 
 # Scan chains by location

@@ -30,9 +30,13 @@ two of the FIFO's read pins (80 fF against 64), each in signoff/pending with
 its figure and cause. The verdict is FAIL rather than OPEN because that
 commit's pending file also listed a fanout miss that sign-off does not count
 (its loads include antenna diodes); the row has since been removed. The
-timing ECO that repairs all of these is scripted (flow/nlc_coder/eco.tcl)
-but left out of the default flow, because its detailed route fails after a
-pin-access stop (runs/route-3.rst).
+timing ECO that repairs all of these was left out of 1.0 because its
+detailed route failed on route-3. The cause was found after the release (an
+antenna repair ahead of the route left global-route wires behind), and with
+it fixed the ECO took route-3 to setup +0.251 ns, hold +0.097 ns at fast and
+no slew or capacitance miss in the flow's final stage, which reads the
+corners as sign-off does (runs/eco-4.rst, a scratch run). The ECO runs by
+default again after 1.0. No sign-off run has been made on its result yet.
 
 ## Targets and results
 
@@ -67,6 +71,10 @@ signoff-3 ran, with the records and documents that follow it. It contains:
 - signoff/ with the locked limits and the open items in signoff/pending
 - `make views`, which builds the hand-off set (GDS, abstract LEF with antenna figures, netlist, scan chains, Liberty for both modes at three corners, SPEF at three corners, complete SDC for both modes, port table, sky130 synthesis report) with a manifest of checksums and the commit
 - doc/integration.rst for placing the twelve instances, with the measured insertion delay, IR share and the models' agreement with the flat block
+
+After 1.0, the line buffer and FIFO read capture also moves the one or two
+gates in front of a register under the FIFO's read pins (checked at
+placement only), and the ECO is back in the default flow.
 
 Open in 1.0: hold at one endpoint, slew at 10 pins and capacitance at 2
 pins (signoff/pending), so the block is not signed off, and
