@@ -153,21 +153,21 @@ the block is synchronized, so the chip needs no constraint between them.
 The tap deserializer's clock must arrive as late as the block's registers,
 because the pixel port budgets count from the mean ``clk_core`` arrival at
 the registers. The limit is 2.7 ns at the slow corner to every register and
-SRAM clock pin. The project's insertion script measured 1.549 to 2.454 ns,
-mean 2.047 ns, at the slow corner with its extracted parasitics (route-3,
+SRAM clock pin. The project's insertion script measured 1.537 to 2.290 ns,
+mean 2.033 ns, at the slow corner with its extracted parasitics (route-4,
 the release database), with the 110 pixel-port registers spread over
-0.149 ns and none farther than 0.096 ns from their mean. At all three
+0.189 ns and none farther than 0.095 ns from their mean. At all three
 corners, over all 5,780 ``clk_core`` sinks, from the clock edge at the pin
 (min / mean / max, ns):
 
-.. table:: clk_core insertion delay, route-3 database (release 1.0)
+.. table:: clk_core insertion delay, route-4 database
 
    ======= ===================== ===================== ===========================
    corner  ideal edge, no OCV    5% OCV                5% OCV, sg13g2_buf_4 driver
    ======= ===================== ===================== ===========================
-   slow    1.327 / 1.801 / 2.188 1.261 / 1.891 / 2.297 1.401 / 2.047 / 2.454
-   typical 0.910 / 1.204 / 1.508 0.864 / 1.264 / 1.583 0.943 / 1.352 / 1.671
-   fast    0.673 / 0.865 / 1.118 0.640 / 0.909 / 1.174 0.681 / 0.955 / 1.220
+   slow    1.316 / 1.787 / 2.033 1.250 / 1.876 / 2.134 1.391 / 2.033 / 2.290
+   typical 0.902 / 1.193 / 1.397 0.857 / 1.253 / 1.467 0.935 / 1.340 / 1.554
+   fast    0.668 / 0.856 / 1.023 0.634 / 0.899 / 1.074 0.676 / 0.945 / 1.120
    ======= ===================== ===================== ===========================
 
 The last column is the block's own constraint, with the pin driven by an
@@ -272,73 +272,73 @@ hold, latest clock-to-output or the clock tree path.
 ``make check-timing-model-negative`` adds 0.2 ns to one hold figure of a copy
 of the fast model and must fail.
 
-.. table:: Port timing in ns, route-3 database (release 1.0)
+.. table:: Port timing in ns, route-4 database
 
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
    mode  interface port           figure        slow flat slow model slow OCV typical flat typical model typical OCV fast flat fast model fast OCV
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
-   func  pixel     pix_valid      setup         2.616     2.616      2.901    1.442        1.442         1.616       0.755     0.755      0.866
-   func  pixel     pix_valid      hold          0.496     0.496      0.632    0.393        0.393         0.479       0.346     0.346      0.405
-   func  pixel     pix_data[0]    setup         -0.460    -0.460     -0.326   -0.358       -0.358        -0.271      -0.309    -0.309     -0.249
-   func  pixel     pix_data[0]    hold          0.585     0.585      0.718    0.436        0.436         0.522       0.347     0.347      0.407
-   func  pixel     pix_data[11]   setup         -0.486    -0.486     -0.353   -0.372       -0.372        -0.286      -0.318    -0.318     -0.258
-   func  pixel     pix_data[11]   hold          0.616     0.616      0.748    0.454        0.454         0.539       0.355     0.355      0.415
-   func  pixel     pix_eol        setup         0.762     0.762      0.956    0.388        0.388         0.512       0.192     0.192      0.276
-   func  pixel     pix_eol        hold          0.831     0.831      0.954    0.575        0.575         0.656       0.439     0.439      0.497
-   func  pixel     pix_eof        setup         0.747     0.747      0.940    0.381        0.381         0.503       0.183     0.183      0.266
-   func  pixel     pix_eof        hold          0.847     0.847      0.969    0.584        0.584         0.665       0.449     0.449      0.507
-   func  pixel     pix_ready      output max    3.161     3.161      3.319    1.982        1.982         2.081       1.326     1.325      1.392
-   func  pixel     pix_ready      output min    3.030     3.030      2.879    1.897        1.896         1.802       1.283     1.283      1.219
-   func  downlink  dl_ready       setup         2.038     2.038      2.176    1.213        1.213         1.298       0.741     0.741      0.797
-   func  downlink  dl_ready       hold          -0.091    -0.091     -0.045   -0.020       -0.020        0.010       0.013     0.013      0.034
-   func  downlink  dl_valid       output max    1.234     1.233      1.295    0.798        0.798         0.838       0.554     0.553      0.581
-   func  downlink  dl_valid       output min    1.176     1.175      1.117    0.760        0.760         0.722       0.528     0.528      0.502
-   func  downlink  dl_data[0]     output max    1.151     1.150      1.208    0.743        0.742         0.780       0.515     0.514      0.541
-   func  downlink  dl_data[0]     output min    1.109     1.108      1.053    0.719        0.718         0.683       0.498     0.498      0.474
-   func  downlink  dl_data[31]    output max    1.193     1.192      1.252    0.765        0.764         0.803       0.526     0.526      0.553
-   func  downlink  dl_data[31]    output min    1.145     1.144      1.087    0.736        0.735         0.699       0.507     0.506      0.482
-   func  AHB       ahb_hsel       setup         0.287     0.287      0.353    0.141        0.141         0.183       0.070     0.070      0.100
-   func  AHB       ahb_hsel       hold          0.055     0.055      0.111    0.052        0.052         0.087       0.063     0.063      0.087
-   func  AHB       ahb_haddr[2]   setup         0.104     0.104      0.161    0.017        0.017         0.053       -0.015    -0.015     0.009
-   func  AHB       ahb_haddr[2]   hold          0.120     0.120      0.172    0.095        0.095         0.128       0.096     0.096      0.118
-   func  AHB       ahb_htrans[1]  setup         0.284     0.284      0.350    0.138        0.138         0.180       0.068     0.068      0.097
-   func  AHB       ahb_htrans[1]  hold          0.058     0.058      0.114    0.054        0.054         0.090       0.065     0.065      0.089
-   func  AHB       ahb_hwrite     setup         0.647     0.647      0.731    0.372        0.372         0.426       0.231     0.231      0.268
-   func  AHB       ahb_hwrite     hold          -0.449    -0.449     -0.368   -0.260       -0.260        -0.209      -0.149    -0.149     -0.114
-   func  AHB       ahb_hwdata[0]  setup         1.779     1.779      1.911    1.015        1.015         1.096       0.598     0.598      0.652
-   func  AHB       ahb_hwdata[0]  hold          -0.283    -0.283     -0.205   -0.140       -0.140        -0.090      -0.065    -0.065     -0.030
-   func  AHB       ahb_hready     setup         1.534     1.534      1.654    0.875        0.875         0.954       0.536     0.536      0.589
-   func  AHB       ahb_hready     hold          0.058     0.058      0.114    0.054        0.054         0.090       0.064     0.064      0.089
-   func  AHB       ahb_hresetn    setup         1.559     1.559      1.690    0.903        0.903         0.984       0.520     0.522      0.573
-   func  AHB       ahb_hresetn    hold          0.060     0.060      0.117    0.075        0.075         0.111       0.083     0.083      0.108
-   func  AHB       ahb_hreadyout  output max    1.355     1.355      1.423    0.861        0.861         0.904       0.589     0.589      0.619
-   func  AHB       ahb_hreadyout  output min    1.325     1.325      1.259    0.842        0.841         0.799       0.577     0.576      0.548
-   func  AHB       ahb_hresp      output max    1.804     1.803      1.894    1.144        1.143         1.201       0.786     0.785      0.825
-   func  AHB       ahb_hresp      output min    1.800     1.799      1.710    1.141        1.140         1.084       0.782     0.782      0.743
-   func  AHB       ahb_hrdata[0]  output max    3.379     3.378      3.548    2.037        2.037         2.139       1.315     1.315      1.381
-   func  AHB       ahb_hrdata[0]  output min    1.654     3.265      1.571    1.036        1.986         0.984       0.694     1.282      0.659
-   func  AHB       ahb_hrdata[15] output max    2.969     2.968      3.117    1.831        1.830         1.922       1.193     1.192      1.252
-   func  AHB       ahb_hrdata[15] output min    1.541     2.601      1.464    0.969        1.599         0.920       0.656     1.050      0.623
-   func  status    sts_irq        output max    1.784     1.784      1.873    1.133        1.133         1.190       0.779     0.778      0.818
-   func  status    sts_irq        output min    1.776     1.776      1.687    1.128        1.128         1.072       0.776     0.776      0.737
-   func  clock     clk_core       insertion min 1.327     1.327      1.261    0.910        0.910         0.864       0.673     0.673      0.640
-   func  clock     clk_core       insertion max 2.188     2.188      2.297    1.508        1.508         1.583       1.118     1.118      1.174
-   shift scan      scan_in[0]     setup         -1.142    -1.142     -1.039   -0.801       -0.801        -0.734      -0.592    -0.592     -0.544
-   shift scan      scan_in[0]     hold          1.281     1.281      1.382    0.875        0.875         0.941       0.644     0.644      0.691
-   shift scan      scan_in[5]     setup         -0.696    -0.696     -0.573   -0.540       -0.540        -0.458      -0.428    -0.428     -0.370
-   shift scan      scan_in[5]     hold          0.856     0.856      0.976    0.625        0.625         0.704       0.484     0.484      0.541
-   shift scan      scan_in[6]     setup         -0.182    -0.182     -0.139   -0.143       -0.143        -0.116      -0.119    -0.119     -0.099
-   shift scan      scan_in[6]     hold          0.304     0.304      0.347    0.209        0.209         0.237       0.167     0.167      0.186
-   shift scan      scan_in[7]     setup         0.838     0.838      0.908    0.511        0.511         0.557       0.337     0.337      0.369
-   shift scan      scan_in[7]     hold          -0.661    -0.661     -0.594   -0.418       -0.418        -0.375      -0.275    -0.275     -0.244
-   shift scan      scan_out[0]    output max    3.052     3.051      3.204    1.936        1.936         2.033       1.308     1.308      1.374
-   shift scan      scan_out[0]    output min    2.913     2.913      2.767    1.847        1.847         1.754       1.256     1.255      1.193
-   shift scan      scan_out[5]    output max    3.342     3.342      3.509    2.179        2.179         2.288       1.523     1.523      1.599
-   shift scan      scan_out[5]    output min    3.222     3.222      3.061    2.103        2.103         1.998       1.478     1.477      1.404
-   shift scan      scan_out[6]    output max    1.725     1.725      1.811    1.087        1.087         1.141       0.734     0.734      0.771
-   shift scan      scan_out[6]    output min    1.656     1.656      1.573    1.043        1.042         0.991       0.709     0.709      0.674
-   shift scan      scan_out[7]    output max    2.096     2.096      2.201    1.345        1.345         1.412       0.924     0.924      0.970
-   shift scan      scan_out[7]    output min    2.018     2.018      1.917    1.298        1.298         1.233       0.894     0.894      0.849
+   func  pixel     pix_valid      setup         3.064     3.064      3.373    1.661        1.661         1.847       0.895     0.895      1.014
+   func  pixel     pix_valid      hold          0.495     0.495      0.630    0.390        0.390         0.477       0.343     0.343      0.402
+   func  pixel     pix_data[0]    setup         -0.447    -0.447     -0.313   -0.348       -0.348        -0.262      -0.302    -0.302     -0.242
+   func  pixel     pix_data[0]    hold          0.571     0.571      0.703    0.426        0.426         0.512       0.340     0.340      0.400
+   func  pixel     pix_data[11]   setup         -0.478    -0.478     -0.346   -0.365       -0.365        -0.280      -0.312    -0.312     -0.252
+   func  pixel     pix_data[11]   hold          0.608     0.608      0.739    0.448        0.448         0.532       0.350     0.350      0.410
+   func  pixel     pix_eol        setup         0.910     0.910      1.110    0.495        0.495         0.623       0.268     0.268      0.355
+   func  pixel     pix_eol        hold          0.783     0.783      0.906    0.541        0.541         0.623       0.417     0.417      0.475
+   func  pixel     pix_eof        setup         0.903     0.903      1.104    0.497        0.497         0.625       0.277     0.277      0.364
+   func  pixel     pix_eof        hold          0.789     0.789      0.912    0.539        0.539         0.621       0.408     0.408      0.467
+   func  pixel     pix_ready      output max    3.308     3.307      3.473    2.064        2.063         2.167       1.370     1.370      1.439
+   func  pixel     pix_ready      output min    3.158     3.158      3.000    1.961        1.961         1.863       1.318     1.318      1.252
+   func  downlink  dl_ready       setup         1.949     1.949      2.090    1.152        1.152         1.240       0.697     0.697      0.755
+   func  downlink  dl_ready       hold          -0.007    -0.007     0.043    0.025        0.025         0.057       0.038     0.038      0.060
+   func  downlink  dl_valid       output max    1.328     1.327      1.394    0.849        0.849         0.892       0.582     0.581      0.611
+   func  downlink  dl_valid       output min    1.266     1.265      1.203    0.809        0.808         0.768       0.556     0.555      0.528
+   func  downlink  dl_data[0]     output max    1.234     1.233      1.296    0.788        0.787         0.827       0.539     0.539      0.566
+   func  downlink  dl_data[0]     output min    1.190     1.189      1.130    0.762        0.761         0.724       0.522     0.522      0.496
+   func  downlink  dl_data[31]    output max    1.250     1.249      1.312    0.797        0.796         0.837       0.545     0.544      0.572
+   func  downlink  dl_data[31]    output min    1.203     1.203      1.143    0.769        0.769         0.731       0.527     0.526      0.500
+   func  AHB       ahb_hsel       setup         0.298     0.298      0.364    0.152        0.152         0.194       0.083     0.083      0.112
+   func  AHB       ahb_hsel       hold          0.043     0.043      0.099    0.040        0.040         0.075       0.050     0.050      0.074
+   func  AHB       ahb_haddr[2]   setup         0.125     0.125      0.182    0.035        0.035         0.070       0.001     0.001      0.025
+   func  AHB       ahb_haddr[2]   hold          0.101     0.101      0.152    0.079        0.079         0.111       0.080     0.080      0.102
+   func  AHB       ahb_htrans[1]  setup         0.295     0.295      0.361    0.150        0.150         0.192       0.081     0.081      0.110
+   func  AHB       ahb_htrans[1]  hold          0.046     0.046      0.102    0.042        0.042         0.077       0.052     0.052      0.076
+   func  AHB       ahb_hwrite     setup         0.658     0.658      0.743    0.384        0.384         0.437       0.244     0.244      0.281
+   func  AHB       ahb_hwrite     hold          -0.461    -0.461     -0.381   -0.272       -0.272        -0.222      -0.162    -0.162     -0.127
+   func  AHB       ahb_hwdata[0]  setup         1.793     1.793      1.925    1.028        1.028         1.109       0.612     0.612      0.665
+   func  AHB       ahb_hwdata[0]  hold          -0.289    -0.289     -0.211   -0.146       -0.146        -0.096      -0.071    -0.071     -0.036
+   func  AHB       ahb_hready     setup         1.546     1.546      1.665    0.873        0.873         0.952       0.535     0.535      0.588
+   func  AHB       ahb_hready     hold          0.046     0.046      0.101    0.042        0.042         0.077       0.051     0.051      0.075
+   func  AHB       ahb_hresetn    setup         1.589     1.589      1.722    0.919        0.919         1.002       0.530     0.530      0.583
+   func  AHB       ahb_hresetn    hold          0.049     0.049      0.105    0.064        0.064         0.099       0.071     0.071      0.095
+   func  AHB       ahb_hreadyout  output max    1.344     1.343      1.411    0.849        0.849         0.892       0.576     0.576      0.605
+   func  AHB       ahb_hreadyout  output min    1.314     1.313      1.248    0.830        0.829         0.788       0.564     0.563      0.535
+   func  AHB       ahb_hresp      output max    1.792     1.791      1.882    1.132        1.131         1.189       0.773     0.772      0.812
+   func  AHB       ahb_hresp      output min    1.788     1.787      1.698    1.129        1.129         1.073       0.770     0.769      0.731
+   func  AHB       ahb_hrdata[0]  output max    3.388     3.388      3.558    2.036        2.036         2.138       1.309     1.308      1.374
+   func  AHB       ahb_hrdata[0]  output min    1.640     3.270      1.558    1.023        1.982         0.972       0.681     1.273      0.647
+   func  AHB       ahb_hrdata[15] output max    2.960     2.959      3.108    1.820        1.819         1.911       1.181     1.180      1.240
+   func  AHB       ahb_hrdata[15] output min    1.583     2.588      1.504    0.992        1.585         0.943       0.669     1.037      0.635
+   func  status    sts_irq        output max    1.772     1.772      1.861    1.121        1.121         1.177       0.766     0.766      0.804
+   func  status    sts_irq        output min    1.764     1.764      1.676    1.116        1.116         1.061       0.763     0.763      0.725
+   func  clock     clk_core       insertion min 1.316     1.316      1.250    0.902        0.902         0.857       0.668     0.668      0.634
+   func  clock     clk_core       insertion max 2.033     2.033      2.134    1.397        1.397         1.467       1.023     1.023      1.074
+   shift scan      scan_in[0]     setup         -1.134    -1.134     -1.034   -0.796       -0.796        -0.730      -0.585    -0.585     -0.539
+   shift scan      scan_in[0]     hold          1.271     1.271      1.369    0.867        0.867         0.932       0.636     0.636      0.682
+   shift scan      scan_in[5]     setup         -0.663    -0.663     -0.539   -0.519       -0.519        -0.437      -0.412    -0.412     -0.354
+   shift scan      scan_in[5]     hold          0.826     0.826      0.947    0.604        0.604         0.684       0.469     0.469      0.526
+   shift scan      scan_in[6]     setup         -0.171    -0.171     -0.127   -0.132       -0.132        -0.104      -0.107    -0.107     -0.087
+   shift scan      scan_in[6]     hold          0.292     0.292      0.335    0.197        0.197         0.224       0.154     0.154      0.173
+   shift scan      scan_in[7]     setup         0.783     0.783      0.860    0.476        0.476         0.527       0.313     0.313      0.349
+   shift scan      scan_in[7]     hold          -0.605    -0.605     -0.531   -0.383       -0.383        -0.335      -0.251    -0.251     -0.216
+   shift scan      scan_out[0]    output max    3.039     3.039      3.192    1.927        1.926         2.023       1.300     1.299      1.365
+   shift scan      scan_out[0]    output min    2.898     2.898      2.753    1.835        1.835         1.743       1.245     1.245      1.183
+   shift scan      scan_out[5]    output max    3.347     3.347      3.515    2.181        2.181         2.290       1.524     1.524      1.600
+   shift scan      scan_out[5]    output min    3.226     3.226      3.065    2.104        2.104         1.999       1.478     1.478      1.404
+   shift scan      scan_out[6]    output max    1.715     1.715      1.801    1.081        1.081         1.135       0.730     0.730      0.767
+   shift scan      scan_out[6]    output min    1.647     1.647      1.565    1.038        1.038         0.986       0.706     0.706      0.671
+   shift scan      scan_out[7]    output max    2.103     2.103      2.208    1.355        1.355         1.423       0.936     0.936      0.983
+   shift scan      scan_out[7]    output min    2.026     2.026      1.925    1.312        1.312         1.246       0.909     0.908      0.863
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
 
 *flat* is the flat block without derates, which is what
@@ -354,11 +354,11 @@ Known limits of the views
 * The models have no OCV derates. The chip's 5% derate on cell delays
   restores the clock-to-output figure, but setup and hold at the inputs
   grow by up to the difference between the *OCV* and *flat* columns above
-  (0.29 ns setup at ``pix_valid``, slow), which the chip must add as margin
+  (0.31 ns setup at ``pix_valid``, slow), which the chip must add as margin
   or take from a flat run.
 * Each output has one clock-to-output arc, the latest path. Where an output
   has a shorter path too, the model overstates its earliest change, by
-  1.61 ns at ``ahb_hrdata[0]`` and 1.06 ns at ``ahb_hrdata[15]`` at the
+  1.63 ns at ``ahb_hrdata[0]`` and 1.01 ns at ``ahb_hrdata[15]`` at the
   slow corner, which is optimistic for hold at the receiving register. For hold at such outputs, time the block
   flat with its netlist and SPEF.
 * Setup and hold are single values for an ideal input edge. The input

@@ -21,3 +21,7 @@ route-3 eco,dc9319f,no,ECO on route-3 (route failed),0.252,0.000,-0.008,,5611 (r
 route-3 final,43ae330,no,GDS (extracted),0.252,0.000,-0.008,0,0,2690606,route-3.rst
 signoff-3,01538a0,no,GDS (sign-off extraction),0.252,0.000,-0.008355,0,0,2690606,signoff-3.rst
 eco-4,after 5fd82aa,yes,ECO on route-3 (scratch; flow's final stage),0.251,0.000,0.097,,0 (router),,eco-4.rst
+route-4 tree,d9882d7,no,clock tree,0.320,0.000,0.150,,,,route-4.rst
+route-4 global,d9882d7,no,global route,-0.780,-38.694,0.033,0,,,route-4.rst
+route-4 routed,d9882d7,no,routed (extracted; before ECO),0.210,0.000,-0.005,,0 (router),,route-4.rst
+route-4 final,d9882d7,no,GDS (extracted; after ECO),0.212,0.000,0.101,0,0 (router),2691446,route-4.rst

@@ -1,17 +1,17 @@
 name,figure,value
 nlc_coder,bench_line_cycles,2816
 nlc_coder,bench_stall_cycles,0
-nlc_coder,cell_area_um2,842762
+nlc_coder,cell_area_um2,843602
 nlc_coder,core_area_um2,5.00048e+06
 nlc_coder,core_aspect,1.50015
 nlc_coder,die_area_um2,5.09986e+06
 nlc_coder,excepted_endpoints,546
 nlc_coder,exceptions,19
-nlc_coder,hold_slack_ns,-0.008371
+nlc_coder,hold_slack_ns,0.038299
 nlc_coder,max_delays_ns,19.708
 nlc_coder,period_ns,9.708
-nlc_coder,power_mw,70.1157
-nlc_coder,setup_slack_ns,0.252347
+nlc_coder,power_mw,70.175
+nlc_coder,setup_slack_ns,0.211897
 nlc_coder,synth_cells,36718
 nlc_coder,timed_endpoints,26906
-nlc_coder,wire_length_um,2.89869e+06
+nlc_coder,wire_length_um,2.91065e+06
