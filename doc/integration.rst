@@ -6,10 +6,10 @@ them, one for each focal-plane tap. Each is placed and powered like any other
 macro. These notes give what the chip level needs from the block and what
 the block expects of the chip.
 
-Figures are labelled with the run that measured them. The release
-database is route-3 (runs/route-3.rst), signed off as far as it goes by
-signoff-3 (runs/signoff-3.rst, flow of commit 01538a0), and the views and
-their checks were built from it. Both are refreshed by ``make signoff
+Figures are labelled with the run that measured them. The hand-off
+database is route-4 (runs/route-4.rst, flow of commit d9882d7), signed off
+by signoff-4 (runs/signoff-4.rst, SIGNOFF PASS), and the views and their
+checks were built from it at commit 4c5fb39. Both are refreshed by ``make signoff
 views check-timing-model`` from a later database.
 
 Views
@@ -126,8 +126,8 @@ every TopMetal1 pin shape held at the supply:
 =============================== ====================== ======================
 figure                          value                  run
 =============================== ====================== ======================
-worst rail, block only          0.13% (1.58 mV)        signoff-3
-power on the workload           70.1 mW per block      signoff-3
+worst rail, block only          0.13% (1.58 mV)        signoff-4
+power on the workload           70.2 mW per block      signoff-4
 left to the chip's grid         2.87% (34.4 mV)        3% less the block's share
 =============================== ====================== ======================
 
@@ -255,7 +255,7 @@ Metal fill and density
 
 The block is delivered without metal or active fill. Its rows hold filler
 cells, but nothing else was added, and no density check was run at block
-level (signoff-3's DRC ran the main and extra rules without density). The
+level (signoff-4's DRC ran the main and extra rules without density). The
 chip's fill step must cover the block area, and the density rules are met
 and checked at the chip level.
 

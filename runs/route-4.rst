@@ -65,7 +65,7 @@ was emptied for the sign-off run on this database.
 Of the 20 worst setup endpoints at the slow corner, 16 are inside the lanes'
 four-cycle loop (the context banks' ``A_DIN``, ``residue_s3`` and
 ``quotient_s2``, +0.21 to +0.40 ns). The other four are the input stage's
-pixel counter ``next_number`` (+0.22 ns), on a path from ``pix_valid``, which
+next line number ``next_number`` (+0.22 ns), on a path from ``pix_valid``, which
 starts at the port's 3.9 ns input delay and passes a ``sg13g2_buf_1``
 fanout buffer that drives 0.2 pF (about 1 ns). The margin is 40 ps less than
 route-3's (+0.252 ns), from the placement and route only, since the ECO

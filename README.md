@@ -12,74 +12,67 @@ synthesized for sky130 only as a reference.
 
 ![routed nlc_coder](runs/nlc_coder_route.png)
 
-The routed block of release 1.0 (run route-3, flow of commit
-01538a0). Blue: the seven SRAM macros, the two lanes' context banks in the
-lower two tiers (bank O at the bottom, bank E above it) and the line banks
-A and B and the output FIFO on top. Orange: scan flip-flops. Grey: other
-logic cells. Green: buffers and inverters, including the clock tree and the
-repair and hold buffers. Wires, fill and the power grid are not drawn. The
-pixel port is on the west edge, the downlink port on the east edge, and the
-AHB, status and scan ports on the south edge.
+The routed block of route-4 (flow of commit d9882d7), the database that
+signoff-4 signed off. Blue: the seven SRAM macros, the two lanes' context
+banks in the lower two tiers (bank O at the bottom, bank E above it) and
+the line banks A and B and the output FIFO on top. Orange: scan
+flip-flops. Grey: other logic cells. Green: buffers and inverters,
+including the clock tree and the repair and hold buffers. Wires, fill and
+the power grid are not drawn. The pixel port is on the west edge, the
+downlink port on the east edge, and the AHB, status and scan ports on the
+south edge.
 
-**Status: release 1.0, not signed off.** The RTL was frozen at commit
-8a9c103. The release run (signoff-3: `make signoff` at commit 01538a0 on
-route-3's database) reached every check in both modes and ended
-SIGNOFF FAIL. What still fails is hold at one scan data pin by 0.008 ns at the
-fast corner, slew at 10 buffer inputs by up to 0.09 ns and capacitance at
-two of the FIFO's read pins (80 fF against 64), each in signoff/pending with
-its figure and cause. The verdict is FAIL rather than OPEN because that
-commit's pending file also listed a fanout miss that sign-off does not count
-(its loads include antenna diodes); the row has since been removed. The
-timing ECO that repairs all of these was left out of 1.0 because its
-detailed route failed on route-3. The cause was found after the release (an
-antenna repair ahead of the route left global-route wires behind), and with
-it fixed the ECO took route-3 to setup +0.251 ns, hold +0.097 ns at fast and
-no slew or capacitance miss in the flow's final stage, which reads the
-corners as sign-off does (runs/eco-4.rst, a scratch run). The ECO runs by
-default again after 1.0. No sign-off run has been made on its result yet.
+**Status: signed off.** The RTL was frozen at commit 8a9c103. `make
+signoff` at commit 4c5fb39 (signoff-4) rebuilt the block from placement
+onward with the timing ECO and ended SIGNOFF PASS, with 29 checks passed
+and every one of the project's own checks passing; signoff/pending is
+empty. The smallest margins are setup +0.212 ns at the slow corner and hold
++0.038 ns at the fast corner in shift mode.
 
 ## Targets and results
 
+Figures from signoff-4 are from `make signoff` at commit 4c5fb39, whose
+database the flow built at commit d9882d7 (route-4).
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-3, 01538a0 |
-| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage 99.9% of lines and 99.7% of branches; mutants 90% of all draws and 90% of control draws caught, 5 survivors explained in runs/mutants-1.rst | signoff-3, 01538a0 |
-| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-3 (and scripts/sky130_workload), 01538a0 |
-| size | about 32,000 cells | 34,298 cells (36,725 with synthesis buffers), LANES 2, seven SRAM macros | `synth`, 8a9c103 |
-| setup, slow, 5% OCV | WNS >= 0 | +0.252 ns (clk_core, inside the lanes' four-cycle loop; clk_fabric and clk_dl met) | signoff-3, 01538a0 |
-| hold, slow and fast | >= 0 | +0.217 ns slow; -0.008 ns fast at one scan data pin (open) | signoff-3, 01538a0 |
-| slew, capacitance, fanout | kit and macro limits | slew 10 pins over at slow (2.594 ns against 2.507); capacitance 2 FIFO read pins over (79.6 fF against 64); fanout clean (open) | signoff-3, 01538a0 |
-| core insertion delay | <= 2.7 ns | 1.549 to 2.454 ns at slow, extracted; pixel-port registers within 0.149 ns | signoff-3 (scripts/insertion_delay.tcl), 01538a0 |
-| utilization | 54% | 53.8% after routing ((842,762 um2 of cells + 1,847,844 um2 of macros) / 5,000,483 um2 of core) | signoff-3, 01538a0 |
-| outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um | floorplan at 8a9c103; goals in signoff-3 |
-| edges, layers | as specified | placement check 8 of 8 | signoff-3, 01538a0 |
-| static IR drop | <= 3% per rail | 0.13% (1.58 mV) worst rail, fed at the block's TopMetal1 pins (the block's share only) | signoff-3, 01538a0 |
-| antennas | no net over the ratio | 0 nets | signoff-3, 01538a0 |
-| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 | signoff-3, 01538a0 |
-| power | | 70.1 mW on the workload | signoff-3, 01538a0 |
-| timing models | agree with the flat block | 147 of 147 figures within 10 ps at three corners | `make check-timing-model` on route-3 |
+| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-4, 4c5fb39 |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage 99.9% of lines and 99.7% of branches; mutants 90% of all draws and 90% of control draws caught, 5 survivors explained in runs/mutants-1.rst | signoff-4, 4c5fb39 |
+| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-4 (and scripts/sky130_workload), 4c5fb39 |
+| size | about 32,000 cells | 34,295 logic cells (36,718 with synthesis buffers), LANES 2, seven SRAM macros | signoff-4 `size`, 4c5fb39 |
+| setup, slow, 5% OCV | WNS >= 0 | +0.212 ns func (clk_core, lanes' four-cycle loop and the input stage's line number); shift +6.049 ns | signoff-4, 4c5fb39 |
+| hold, slow and fast | >= 0 | func +0.354 ns slow, +0.101 ns fast; shift +0.158 ns slow, +0.038 ns fast | signoff-4, 4c5fb39 |
+| slew, capacitance, fanout | kit and macro limits | no miss at any corner (19 of 19) | signoff-4, 4c5fb39 |
+| core insertion delay | <= 2.7 ns | 1.537 to 2.290 ns at slow, extracted; pixel-port registers within 0.189 ns | signoff-4 (scripts/insertion_delay.tcl), 4c5fb39 |
+| clock tree | | clock slew 65.5 ps, skew 0.352 ns, port skew 0.124 ns | signoff-4, 4c5fb39 |
+| utilization | 54% | 53.8% after routing ((843,602 um2 of cells + 1,847,844 um2 of macros) / 5,000,483 um2 of core) | signoff-4, 4c5fb39 |
+| outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um (aspect 1.500), die 2,759.04 x 1,848.42 um | floorplan at 8a9c103; goals in signoff-4 |
+| edges, layers | as specified | placement check passes | signoff-4, 4c5fb39 |
+| static IR drop | <= 3% per rail | 0.13% (1.58 mV) worst rail, fed at the block's TopMetal1 pins (the block's share only) | signoff-4, 4c5fb39 |
+| antennas | no net over the ratio | 0 nets | signoff-4, 4c5fb39 |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 | signoff-4, 4c5fb39 |
+| power | | 70.2 mW on the workload | signoff-4, 4c5fb39 |
+| timing models | agree with the flat block | 147 of 147 figures within 10 ps at three corners | `make check-timing-model` on route-4, 4c5fb39 |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the flow, RTL and constraints of commit 01538a0, at which
-signoff-3 ran, with the records and documents that follow it. It contains:
-
-- the RTL (frozen at 8a9c103), the testbench and its vector files, and the reference model
-- constraints for `func` and `shift`, the flow library and the make flow up to GDS, with the timing ECO as an option (`ECO=1`)
-- signoff/ with the locked limits and the open items in signoff/pending
-- `make views`, which builds the hand-off set (GDS, abstract LEF with antenna figures, netlist, scan chains, Liberty for both modes at three corners, SPEF at three corners, complete SDC for both modes, port table, sky130 synthesis report) with a manifest of checksums and the commit
-- doc/integration.rst for placing the twelve instances, with the measured insertion delay, IR share and the models' agreement with the flat block
+Release 1.0 (commit 5fd82aa, flow of commit 01538a0, route-3) was not
+signed off: signoff-3 ended SIGNOFF FAIL with hold at one scan data pin,
+slew at 10 pins and capacitance at two FIFO read pins (runs/signoff-3.rst).
 
 After 1.0, the line buffer and FIFO read capture also moves the one or two
-gates in front of a register under the FIFO's read pins (checked at
-placement only), and the ECO is back in the default flow.
+gates in front of a register under the FIFO's read pins, and the timing
+ECO is back in the default flow, with its detailed route in a session of
+its own (runs/eco-4.rst). Route-4 and signoff-4 were built with these.
 
-Open in 1.0: hold at one endpoint, slew at 10 pins and capacitance at 2
-pins (signoff/pending), so the block is not signed off, and
-`signoff run --release` was not run. The hand-off views were built from
-route-3's database; the manifest names its commit.
+`make views` ran at commit 4c5fb39 with a clean tree on route-4's database
+(the manifest names its commit and the database's sha256). The hand-off set
+is GDS, abstract LEF with antenna figures, netlist, scan chains, Liberty for
+both modes at three corners, SPEF at three corners, complete SDC for both
+modes, port table and the sky130 synthesis report. doc/integration.rst
+gives the figures that the chip level needs from route-4.
 
 ## Using the repository
 
