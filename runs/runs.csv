@@ -26,3 +26,4 @@ route-4 global,d9882d7,no,global route,-0.780,-38.694,0.033,0,,,route-4.rst
 route-4 routed,d9882d7,no,routed (extracted; before ECO),0.210,0.000,-0.005,,0 (router),,route-4.rst
 route-4 final,d9882d7,no,GDS (extracted; after ECO),0.212,0.000,0.101,0,0 (router),2691446,route-4.rst
 signoff-4,4c5fb39,no,GDS (sign-off extraction),0.212,0.000,0.038,0,0,2691446,signoff-4.rst
+signoff-5 (release),1c43bfe,no,GDS (sign-off extraction; release bars),0.212,0.000,0.038,0,0,2691446,signoff-5.rst

@@ -22,12 +22,14 @@ the power grid are not drawn. The pixel port is on the west edge, the
 downlink port on the east edge, and the AHB, status and scan ports on the
 south edge.
 
-**Status: signed off.** The RTL was frozen at commit 8a9c103. `make
-signoff` at commit 4c5fb39 (signoff-4) rebuilt the block from placement
-onward with the timing ECO and ended SIGNOFF PASS, with 29 checks passed
-and every one of the project's own checks passing; signoff/pending is
-empty. The smallest margins are setup +0.212 ns at the slow corner and hold
-+0.038 ns at the fast corner in shift mode.
+**Status: signed off, release 1.1.** The RTL was frozen at commit 8a9c103.
+`make signoff` at commit 4c5fb39 (signoff-4) rebuilt the block from
+placement onward with the timing ECO and ended SIGNOFF PASS, with 29 checks
+passed and every one of the project's own checks passing. The release run
+`signoff run --release` at commit 1c43bfe (signoff-5, same design and flow)
+also ended SIGNOFF PASS. signoff/pending is empty. The smallest margins are
+setup +0.212 ns at the slow corner and hold +0.038 ns at the fast corner in
+shift mode.
 
 ## Targets and results
 
@@ -57,6 +59,13 @@ database the flow built at commit d9882d7 (route-4).
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
 ## Releases
+
+Release 1.1 is the design, flow and constraints of commit 4c5fb39, on
+route-4's database, signed off by signoff-4 (`make signoff`) and by the
+release run signoff-5 at commit 1c43bfe, with the records and documents
+that follow. Its DRC in the release run checked the main rules only, as the
+command does for a release of this size. signoff-4 checked the extra rules
+too. Neither checked density (runs/signoff-5.rst).
 
 Release 1.0 (commit 5fd82aa, flow of commit 01538a0, route-3) was not
 signed off: signoff-3 ended SIGNOFF FAIL with hold at one scan data pin,
