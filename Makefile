@@ -2,30 +2,51 @@
 #
 # Each stage keeps a stamp with the content hash of its inputs, so a stage is
 # redone when an input's content changes and not when only its date does.
+# DESIGN picks the block: nlc_coder (two lanes) or nlc_coder_l3 (three lanes).
+# The stage scripts of each block are in flow/DESIGN, and the helper scripts
+# that both blocks share in flow/nlc_coder.
 
-DESIGN := nlc_coder
+DESIGN ?= nlc_coder
+FLOW := flow/$(DESIGN)
+SHARED := flow/nlc_coder
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-THREADS := 8
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR := /tmp
 
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
 YOSYS := yosys -q
 
+# Block sources, and the threads of every OpenROAD stage, which the results
+# depend on
+ifeq ($(DESIGN),nlc_coder)
+THREADS := 8
+TOP_RTL :=
+SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_crossings.sdc \
+	constraints/nlc_coder_func.sdc constraints/nlc_coder_shift.sdc
+PLACE_MORE :=
+else ifeq ($(DESIGN),nlc_coder_l3)
+THREADS := 12
+TOP_RTL := rtl/l3/nlc_coder_l3.v
+SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
+	constraints/nlc_coder_l3_crossings.sdc constraints/nlc_coder_shift.sdc
+PLACE_MORE := $(FLOW)/regions.tcl
+else
+$(error DESIGN is nlc_coder or nlc_coder_l3)
+endif
+
 # Stage inputs
-RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ihp/*.v))
-SETUP := flow/nlc_coder/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
-SDC := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
-SYNTH_IN := $(RTL) $(SETUP) flow/nlc_coder/synth.tcl flow/nlc_coder/abc.script flow/nlc_coder/scan_map.v
+RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ihp/*.v)) $(TOP_RTL)
+SETUP := $(FLOW)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+SYNTH_IN := $(RTL) $(SETUP) $(FLOW)/synth.tcl $(SHARED)/abc.script $(SHARED)/scan_map.v
 FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
-	flow/nlc_coder/floorplan.tcl flow/nlc_coder/pdn.tcl flow/nlc_coder/pins.tcl
-PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/nlc_coder/place.tcl flow/nlc_coder/scan.tcl flow/nlc_coder/pins.tcl
-CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/nlc_coder/cts.tcl flow/nlc_coder/report.tcl
-ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/nlc_coder/route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/detail_route.tcl
+	$(FLOW)/floorplan.tcl $(SHARED)/pdn.tcl $(FLOW)/pins.tcl
+PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) $(FLOW)/place.tcl $(SHARED)/scan.tcl $(FLOW)/pins.tcl $(PLACE_MORE)
+CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) $(FLOW)/cts.tcl $(SHARED)/report.tcl
+ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) $(FLOW)/route.tcl $(SHARED)/report.tcl $(SHARED)/detail_route.tcl
 # The timing ECO runs between routing and the final database; ECO=0 leaves it out.
 ECO := 1
 ifeq ($(ECO),1)
@@ -33,8 +54,8 @@ ROUTED := $(BUILD)/5_eco.odb
 else
 ROUTED := $(BUILD)/5_route.odb
 endif
-ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) flow/nlc_coder/extract.tcl flow/nlc_coder/eco.tcl flow/nlc_coder/eco_route.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl flow/nlc_coder/detail_route.tcl
-FINAL_IN := $(ROUTED) $(SETUP) $(SDC) flow/nlc_coder/final.tcl flow/nlc_coder/report.tcl flow/nlc_coder/names.tcl
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl
+FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FLOW)/final.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl
 
 # Runs a stage, logging it and its wall time
 define run_stage
@@ -47,7 +68,7 @@ define run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: all synth floorplan place cts route final gds views signoff check early model-test bench function picture ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff insertion insertion-cts check early model-test bench function picture picture_routed ci ci-level clean FORCE
 
 all: place
 
@@ -80,33 +101,33 @@ $(STAMPS)/final: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(FINAL_IN)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	$(call run_stage,1_synth,$(YOSYS) -c flow/nlc_coder/synth.tcl)
+	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW)/synth.tcl)
 	@cat $(BUILD)/reports/synth_summary.rpt
 
 $(BUILD)/1_synth_area.tcl: $(BUILD)/1_synth.v
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(call run_stage,2_floorplan,$(OPENROAD) flow/nlc_coder/floorplan.tcl)
+	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW)/floorplan.tcl)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
-	$(call run_stage,3_place,$(OPENROAD) flow/nlc_coder/place.tcl)
+	$(call run_stage,3_place,$(OPENROAD) $(FLOW)/place.tcl)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(call run_stage,4_cts,$(OPENROAD) flow/nlc_coder/cts.tcl)
+	$(call run_stage,4_cts,$(OPENROAD) $(FLOW)/cts.tcl)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run_stage,5_route,$(OPENROAD) flow/nlc_coder/route.tcl)
+	$(call run_stage,5_route,$(OPENROAD) $(FLOW)/route.tcl)
 
 # Each detailed route attempt of the ECO starts a new session. One that exits
 # with 3 has listed the nets of pins without access point, and the next
 # attempt routes them afresh.
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
-	$(call run_stage,5_extract,$(OPENROAD) flow/nlc_coder/extract.tcl)
-	$(call run_stage,5_eco,$(OPENROAD) flow/nlc_coder/eco.tcl)
-	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(OPENROAD) flow/nlc_coder/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
+	$(call run_stage,5_extract,$(OPENROAD) $(FLOW)/extract.tcl)
+	$(call run_stage,5_eco,$(OPENROAD) $(FLOW)/eco.tcl)
+	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(OPENROAD) $(FLOW)/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) flow/nlc_coder/final.tcl)
+	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) $(FLOW)/final.tcl)
 
 # GDS, streamed from the final DEF with the kit's layer map and the cells'
 # and SRAMs' own layouts. KLayout finds the LEF files relative to the DEF's
@@ -130,32 +151,42 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py)
 
-# clk_core insertion delay of the final database
+# clk_core insertion delay of the final database, extracted, and of the
+# tree stage's database with estimated wires
+CHECK_SETUP := FLOW_SETUP=$(FLOW)/setup.tcl
 insertion: $(BUILD)/6_final.odb
-	$(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+	$(CHECK_SETUP) $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
+insertion-cts: $(BUILD)/4_cts.odb
+	$(CHECK_SETUP) INSERTION_ODB=$(BUILD)/4_cts.odb INSERTION_PARASITICS=estimated \
+		$(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay_cts.log
 
 # The sign-off command on the final layout, and the project's own checks
 # while it runs. Every check runs, and the target fails at the end if any of
 # them failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_THREADS := 8
+ifeq ($(DESIGN),nlc_coder)
 CHECKS := build/checks
+else
+CHECKS := build/checks/$(DESIGN)
+endif
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS) $(CHECKS)
 	@failed=; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & \
 	signoff_pid=$$!; \
-	$(OPENROAD) scripts/insertion_delay.tcl > $(LOGS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
+	$(CHECK_SETUP) $(OPENROAD) scripts/insertion_delay.tcl > $(LOGS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	tail -n 1 $(LOGS)/insertion_delay.log; \
-	$(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
+	$(CHECK_SETUP) $(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
 	tail -n 1 $(LOGS)/check_placed.log; \
-	scripts/reset_sim --netlist $(BUILD)/6_final.v --out $(CHECKS)/reset_sim_final > $(LOGS)/reset_sim.log 2>&1 || failed="$$failed reset_sim"; \
+	scripts/reset_sim --design $(DESIGN) --netlist $(BUILD)/6_final.v --out $(CHECKS)/reset_sim_final > $(LOGS)/reset_sim.log 2>&1 || failed="$$failed reset_sim"; \
 	tail -n 1 $(LOGS)/reset_sim.log; \
-	$(MAKE) -s -f flow/sky130/sky130.mk check-port-table IHP_NETLIST=$(BUILD)/6_final.v > $(LOGS)/check_port_table.log 2>&1 || failed="$$failed check_port_table"; \
+	$(MAKE) -s -f flow/sky130/sky130.mk check-port-table DESIGN=$(DESIGN) IHP_NETLIST=$(BUILD)/6_final.v > $(LOGS)/check_port_table.log 2>&1 || failed="$$failed check_port_table"; \
 	tail -n 1 $(LOGS)/check_port_table.log; \
-	$(MAKE) -s -f flow/sky130/sky130.mk sky130-workload > $(LOGS)/sky130_workload.log 2>&1 || failed="$$failed sky130_workload"; \
+	$(MAKE) -s -f flow/sky130/sky130.mk sky130-workload DESIGN=$(DESIGN) > $(LOGS)/sky130_workload.log 2>&1 || failed="$$failed sky130_workload"; \
 	tail -n 1 $(LOGS)/sky130_workload.log; \
-	scripts/scan_flush --netlist $(BUILD)/6_final.v --report $(BUILD)/reports/scan_chains.rpt \
+	scripts/scan_flush --design $(DESIGN) --netlist $(BUILD)/6_final.v --report $(BUILD)/reports/scan_chains.rpt \
 		--out $(CHECKS)/scan_flush_final > $(LOGS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
 	tail -n 1 $(LOGS)/scan_flush.log; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
@@ -165,22 +196,33 @@ signoff: $(BUILD)/6_final.gds
 
 # Floorplan, scan and settings check of the placed design
 check: $(BUILD)/3_place.odb
-	$(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_placed.log
+	@mkdir -p $(LOGS)
+	$(CHECK_SETUP) $(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
 
-# Reference model tests
+# Reference model tests at the block's lane count
+ifeq ($(DESIGN),nlc_coder)
+LANES := 2
+else
+LANES := 3
+endif
 model-test:
-	python3 model/test_model.py
+	python3 model/test_model.py --lanes $(LANES)
 
 # Design files, testbench, coverage and mutants, by the sign-off command
+ifeq ($(DESIGN),nlc_coder)
+FUNCTION_OUT := build/signoff
+else
+FUNCTION_OUT := build/signoff/$(DESIGN)_checks
+endif
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(FUNCTION_OUT)/bench
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)/function
 
 # Pictures of the placed and the routed design
 picture: $(BUILD)/3_place.odb
@@ -189,9 +231,21 @@ picture: $(BUILD)/3_place.odb
 picture_routed: $(BUILD)/6_final.odb
 	python3 scripts/layout_picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
 
-# What runs on every landing
-ci: model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
-	@echo "ci: 8 passed, 0 failed"
+# What runs on every landing: the same checks for both blocks, side by side,
+# each with its own log
+CI_CHECKS := model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
+ci-level: $(CI_CHECKS)
+	@echo "ci $(DESIGN): $(words $(CI_CHECKS)) passed, 0 failed"
+
+ci-%:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory DESIGN=$* ci-level > build/ci_$*.log 2>&1 \
+		&& tail -n 1 build/ci_$*.log \
+		|| { tail -n 40 build/ci_$*.log; echo "ci $*: failed, see build/ci_$*.log"; exit 1; }
+
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-nlc_coder ci-nlc_coder_l3
+	@echo "ci: both blocks passed"
 
 include flow/sky130/sky130.mk
 include flow/nlc_coder/scan_flush.mk
