@@ -1,8 +1,13 @@
-# Holds the placed nlc_coder to its floorplan, scan and flow settings
+# Holds a placed block to its floorplan, scan and flow settings
 #
 #   openroad -no_init -exit scripts/check_placed.tcl           (build/nlc_coder/3_place.odb)
 #   CHECK_ODB=other.odb openroad -no_init -exit scripts/check_placed.tcl
-source flow/nlc_coder/setup.tcl
+#   FLOW_SETUP=flow/nlc_coder_l3/setup.tcl openroad -no_init -exit scripts/check_placed.tcl
+set setup flow/nlc_coder/setup.tcl
+if {[info exists ::env(FLOW_SETUP)]} {
+    set setup $::env(FLOW_SETUP)
+}
+source $setup
 source flow/lib/kit.tcl
 
 set odb $build/3_place.odb
@@ -93,26 +98,37 @@ if {$utilization > $target_utilization || $utilization < $target_utilization - 0
 }
 
 # Macro tiers and orientations, two banks for each lane and three in tier N
-set lanes [llength [lsearch -all -regexp [lmap inst $macros {string map {\\ {}} [$inst getName]}] {^lane\[\d+\]\..*bank_o\.}]]
+# A derivative's core sits one level down (core.lane[2]...), so names match
+# at any depth. The lanes are counted from every instance, so that a lane
+# without its banks still counts.
+set lane_numbers {}
+foreach inst [$block getInsts] {
+    if {[regexp {(?:^|\.)lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane]} {
+        dict set lane_numbers $lane 1
+    }
+}
+set lanes [dict size $lane_numbers]
 set expected [expr {2 * $lanes + 3}]
 if {$lanes < 2 || [llength $macros] != $expected} {
     fail "[llength $macros] macros for $lanes lanes, expected $expected"
 }
 set tier_rows {}
 set columns {}
+set column_ends {}
 foreach inst $macros {
     set name [string map {\\ {}} [$inst getName]]
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    if {[regexp {^lane\[(\d+)\]\..*bank_o\.} $name -> lane]} {
+    if {[regexp {(?:^|\.)lane\[(\d+)\]\..*bank_o\.} $name -> lane]} {
         set tier S
         set want MX
         dict set columns $lane O [$box xMin]
-    } elseif {[regexp {^lane\[(\d+)\]\..*bank_e\.} $name -> lane]} {
+        dict set column_ends $lane [$box xMax]
+    } elseif {[regexp {(?:^|\.)lane\[(\d+)\]\..*bank_e\.} $name -> lane]} {
         set tier U
         set want R0
         dict set columns $lane E [$box xMin]
-    } elseif {[regexp {^(line_buffer|output_fifo)\.} $name]} {
+    } elseif {[regexp {(?:^|\.)(line_buffer|output_fifo)\.} $name]} {
         set tier N
         set want R0
     } else {
@@ -153,13 +169,25 @@ if {[dict size $bounds] == 3} {
             [um $s0] [um $u0] [um $n0] [um [expr {$s0 - [$core yMin]}]] [um [expr {$u0 - $s1}]] [um [expr {$n0 - $u1}]]]
     }
 }
+set column_faults 0
 dict for {lane sides} $columns {
     if {![dict exists $sides E] || ![dict exists $sides O] || [dict get $sides E] != [dict get $sides O]} {
         fail "lane $lane's banks E and O do not share a column"
+        incr column_faults
     }
 }
-if {[dict size $columns] == $lanes} {
-    pass "each lane's bank E stands above its bank O, orientations MX (S) and R0 (U, N)"
+
+# Lane columns side by side, lane 0 westmost
+set previous ""
+foreach lane [lsort -integer [dict keys $column_ends]] {
+    if {$previous ne "" && [dict get $columns $lane O] < [dict get $column_ends $previous]} {
+        fail "lane $lane's column does not stand east of lane $previous's"
+        incr column_faults
+    }
+    set previous $lane
+}
+if {[dict size $columns] == $lanes && $column_faults == 0} {
+    pass "[llength $macros] macros, $lanes lane columns from west to east, each lane's bank E above its bank O, orientations MX (S) and R0 (U, N)"
 }
 
 # Keep-outs: no cell within the halo, nor in the wider band at a pin edge
@@ -264,6 +292,7 @@ foreach {what range} [list signal $signal_layers clock $clock_layers] {
     }
 }
 set top_shapes 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -272,10 +301,14 @@ foreach net [$block getNets] {
             }
         }
     }
+
+    # A routed wire is read step by step, since dbWire has no list of shapes.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [layer_name $shape] eq "TopMetal2"} {
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
                 incr top_shapes
             }
         }
@@ -335,7 +368,8 @@ proc clock_port {iterm} {
     return ""
 }
 
-# The scan flop that a net feeds through SCD, through buffers and inverters
+# The scan flop that a net feeds through SCD, through buffers, inverters and
+# the delay cells of hold repair
 proc next_in_chain {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -348,7 +382,7 @@ proc next_in_chain {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     set found [next_in_chain [$output getNet]]
@@ -370,7 +404,7 @@ proc reaches_port {net port} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [reaches_port [$output getNet] $port]} {
                     return 1

@@ -2,7 +2,13 @@
 #
 #   openroad -no_init -exit scripts/insertion_delay.tcl
 #   INSERTION_SPEF=scaled.spef INSERTION_LIMIT=1.0 openroad -no_init -exit scripts/insertion_delay.tcl
-source flow/nlc_coder/setup.tcl
+#   FLOW_SETUP=flow/nlc_coder_l3/setup.tcl INSERTION_ODB=build/nlc_coder_l3/4_cts.odb \
+#       INSERTION_PARASITICS=estimated openroad -no_init -exit scripts/insertion_delay.tcl
+set setup flow/nlc_coder/setup.tcl
+if {[info exists ::env(FLOW_SETUP)]} {
+    set setup $::env(FLOW_SETUP)
+}
+source $setup
 source flow/lib/kit.tcl
 
 proc give_up {message} {
@@ -22,27 +28,40 @@ if {![file isfile $odb]} {
     give_up "no database $odb"
 }
 
+# Extracted parasitics for a routed database, estimated ones for the tree stage's
+set parasitics extracted
+if {[info exists ::env(INSERTION_PARASITICS)]} {
+    set parasitics $::env(INSERTION_PARASITICS)
+}
+if {$parasitics ni {extracted estimated}} {
+    give_up "INSERTION_PARASITICS is $parasitics, not extracted or estimated"
+}
+
 # The slow corner takes the extraction with its capacitance scaled by 1.12
 # (*C_UNIT 1.12 PF), as sign-off reads it. The plain 6_final.spef is never
 # used in its place, and without a SPEF nothing is measured.
-set spef $build/6_final_slow.spef
-if {[info exists ::env(INSERTION_SPEF)]} {
-    set spef $::env(INSERTION_SPEF)
-}
-if {![file isfile $spef]} {
-    give_up "no slow-corner SPEF $spef"
-}
-set capacitance_unit ""
-set header [open $spef]
-for {set line 0} {$line < 40 && [gets $header text] >= 0} {incr line} {
-    if {[string match {\*C_UNIT *} $text]} {
-        set capacitance_unit [string range $text 8 end]
-        break
+if {$parasitics eq "extracted"} {
+    set spef $build/6_final_slow.spef
+    if {[info exists ::env(INSERTION_SPEF)]} {
+        set spef $::env(INSERTION_SPEF)
     }
-}
-close $header
-if {$capacitance_unit eq ""} {
-    give_up "no *C_UNIT line in the header of $spef"
+    if {![file isfile $spef]} {
+        give_up "no slow-corner SPEF $spef"
+    }
+    set capacitance_unit ""
+    set header [open $spef]
+    for {set line 0} {$line < 40 && [gets $header text] >= 0} {incr line} {
+        if {[string match {\*C_UNIT *} $text]} {
+            set capacitance_unit [string range $text 8 end]
+            break
+        }
+    }
+    close $header
+    if {$capacitance_unit eq ""} {
+        give_up "no *C_UNIT line in the header of $spef"
+    }
+} elseif {[info exists ::env(INSERTION_SPEF)]} {
+    give_up "INSERTION_SPEF is given with estimated parasitics"
 }
 
 # Views at the slow corner
@@ -59,7 +78,14 @@ foreach path $sdc_func {
     read_sdc $path
 }
 set_propagated_clock [all_clocks]
-read_spef $spef
+if {$parasitics eq "extracted"} {
+    read_spef $spef
+} else {
+    # Clock wires as the tree stage estimates them, on Metal4 and Metal5
+    kit_wire_rc slow
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+}
 
 # Sinks on clk_core
 # all_registers also returns the FIFO's B_CLK, which is on clk_dl, so every
@@ -192,26 +218,32 @@ foreach {name kind} $kinds {
 
 # Every net of the tree must be annotated, so that a SPEF from another
 # database fails here instead of reading estimated wires.
-set tree_cells {clk_core 1}
-foreach path [dict values $tree_paths] {
-    foreach stage $path {
-        dict set tree_cells [lindex $stage 0] 1
+if {$parasitics eq "extracted"} {
+    set tree_cells {clk_core 1}
+    foreach path [dict values $tree_paths] {
+        foreach stage $path {
+            dict set tree_cells [lindex $stage 0] 1
+        }
     }
-}
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set unannotated [sta::redirect_string_end]
-foreach line [split $unannotated "\n"] {
-    set driver [string trim $line]
-    if {[dict exists $tree_cells $driver] || [dict exists $tree_cells [file dirname $driver]]} {
-        give_up "clock net of $driver has no parasitics in $spef"
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set unannotated [sta::redirect_string_end]
+    foreach line [split $unannotated "\n"] {
+        set driver [string trim $line]
+        if {[dict exists $tree_cells $driver] || [dict exists $tree_cells [file dirname $driver]]} {
+            give_up "clock net of $driver has no parasitics in $spef"
+        }
     }
 }
 
 # Report
-puts "clk_core insertion delay, slow_1p08V_125C, extracted"
+puts "clk_core insertion delay, slow_1p08V_125C, $parasitics"
 puts "database $odb"
-puts "parasitics $spef (*C_UNIT $capacitance_unit)"
+if {$parasitics eq "extracted"} {
+    puts "parasitics $spef (*C_UNIT $capacitance_unit)"
+} else {
+    puts "parasitics estimated from placement, clock wires on Metal4 and Metal5"
+}
 puts ""
 puts [format "%-28s %6s %8s %8s %8s %8s" "sinks by kind" count min mean max levels]
 set group_titles {

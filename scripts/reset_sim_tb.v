@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state reset test of nlc_coder: no control output may be unknown after a reset
+// Four-state reset test of nlc_coder (NLC_CODER_L3: nlc_coder_l3): no control output may be unknown after a reset
 module nlc_reset_tb;
 
   // Clocks
@@ -41,7 +41,11 @@ module nlc_reset_tb;
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef NLC_CODER_L3
+  nlc_coder_l3 dut (
+`else
   nlc_coder dut (
+`endif
     .clk_core(clk_core), .rst_core_n(rst_core_n),
     .pix_valid(pix_valid), .pix_data(pix_data), .pix_eol(pix_eol), .pix_eof(pix_eof),
     .pix_ready(pix_ready),

@@ -143,7 +143,7 @@ def main():
         fail(f"{len(loose)} scan flops are in no chain, the first {loose[0]}")
 
     with open(out, "w") as handle:
-        handle.write("# nlc_coder scan chains in shift order, from scan_in to scan_out\n")
+        handle.write(f"# {block.getName()} scan chains in shift order, from scan_in to scan_out\n")
         handle.write("# shift: scan_en = 1, scan_mode = 1, every clock port at 25 MHz, rising edge\n")
         handle.write(f"{'chain':<6} {'clock':<11} {'length':>6}  scan_in      scan_out     inverted\n")
         for chain, (clocks, flops, inverted) in sorted(chains.items()):

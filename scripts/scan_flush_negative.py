@@ -70,6 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist or .odb that passes scan_flush")
     parser.add_argument("--report", required=True, help="chain report of the scan stitching")
+    parser.add_argument("--design", default="nlc_coder", choices=sorted(flush.DESIGNS), help="top module")
     parser.add_argument("--out", default="build/scan/negative")
     options = parser.parse_args()
 
@@ -80,7 +81,7 @@ def main():
     source = flush.verilog_netlist(options.netlist, options.out)
     with open(source) as handle:
         text = handle.read()
-    netlist = flush.Netlist(source)
+    netlist = flush.Netlist(source, options.design)
     first = chain_order(netlist, 0)
     middle = chain_order(netlist, 3)
     fabric = chain_order(netlist, 6)
@@ -105,11 +106,12 @@ def main():
     for name, faulty, wanted in faults:
         folder = os.path.join(options.out, name)
         os.makedirs(folder, exist_ok=True)
-        path = os.path.join(folder, "nlc_coder.v")
+        path = os.path.join(folder, f"{options.design}.v")
         with open(path, "w") as handle:
             handle.write(faulty)
         log = open(os.path.join(folder, "result.log"), "w")
-        process = subprocess.Popen([FLUSH, "--netlist", path, "--report", options.report, "--out", folder],
+        process = subprocess.Popen([FLUSH, "--netlist", path, "--report", options.report, "--out", folder,
+                                    "--design", options.design],
                                    stdout=log, stderr=subprocess.STDOUT)
         runs.append((name, wanted, process, log))
 

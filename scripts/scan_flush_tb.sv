@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Scan shift testbench of the nlc_coder netlist, driven by scripts/scan_flush
+// Scan shift testbench of the nlc_coder or nlc_coder_l3 netlist, driven by scripts/scan_flush
 module nlc_scan_flush_tb;
 
   // One 25 MHz test clock on all three clock ports
@@ -17,7 +17,11 @@ module nlc_scan_flush_tb;
   wire sts_irq;
 
   // Shift mode, resets released, functional inputs quiet
+`ifdef NLC_CODER_L3
+  nlc_coder_l3 dut (
+`else
   nlc_coder dut (
+`endif
     .clk_core(test_clock), .rst_core_n(1'b1),
     .pix_valid(1'b0), .pix_data(12'd0), .pix_eol(1'b0), .pix_eof(1'b0),
     .pix_ready(pix_ready),
