@@ -1,5 +1,6 @@
-"""Tests of the reference model and its decoder (python3 model/test_model.py)."""
+"""Tests of the reference model and its decoder (python3 model/test_model.py [--lanes 3])."""
 
+import argparse
 import os
 import random
 import sys
@@ -13,6 +14,18 @@ from nlc_model import (BANDS, J, LIMIT, LINE_SAMPLES, MAXVAL, PIXELS,
                        encode_frames, encode_stream, flatten_line, golomb_code,
                        header_word, parameters, split_entry, trace_lane,
                        update_level)
+
+# LANES of the design, from --lanes
+LANES = 2
+
+
+def make_settings(**fields):
+    """A settings set at the lane count under test; extra bounds are dropped."""
+    return Settings(lanes=LANES, **fields)
+
+
+def same_bounds(near):
+    return (near,) * 3
 
 
 # Test images
@@ -161,10 +174,10 @@ class HandWorked(unittest.TestCase):
 
     def test_zero_line(self):
         # every band runs 512 samples: 23 whole segments and a partial one at the line end
-        words, records = encode_frames([[constant_line([0, 0, 0, 0])]], Settings())
+        words, records = encode_frames([[constant_line([0, 0, 0, 0])]], make_settings())
         self.assertEqual(words[0], 0xD5C00000)
         self.assertEqual(words[1:], [(band << 30) | 0x3FFFFFC0 for band in range(BANDS)])
-        self.assertEqual(records[0].sizes, [5, 5, 5])
+        self.assertEqual(records[0].sizes, [5] * LANES)
         self.assertEqual(decode_frames(words), [[constant_line([0, 0, 0, 0])]])
 
     def test_packing_order(self):
@@ -172,7 +185,7 @@ class HandWorked(unittest.TestCase):
         rng = random.Random(5)
         line = band_line([[0] * PIXELS, [rng.randint(0, MAXVAL) for _ in range(PIXELS)],
                           [0] * PIXELS, [0] * PIXELS])
-        words, records = encode_frames([[line]], Settings())
+        words, records = encode_frames([[line]], make_settings())
         flush = [band for band in range(BANDS) if records[0].bits[0][band] % 30]
         tags = [word >> 30 for word in words[1:]]
         self.assertEqual(tags[-len(flush):], flush)
@@ -187,14 +200,14 @@ class RoundTrip(unittest.TestCase):
         frame = smooth_frame(rng, 3)
         for near in range(8):
             with self.subTest(near=near):
-                round_trip(self, [frame], Settings(bounds=(near, near, near)), check_states=True)
+                round_trip(self, [frame], make_settings(bounds=same_bounds(near)), check_states=True)
 
     def test_every_near_noise(self):
         rng = random.Random(11)
         frame = noise_frame(rng, 4)
         for near in range(8):
             with self.subTest(near=near):
-                records = round_trip(self, [frame], Settings(bounds=(near, near), lanes=2),
+                records = round_trip(self, [frame], make_settings(bounds=same_bounds(near)),
                                      check_states=True)
                 self.assertGreater(escape_count(records), 0)
 
@@ -203,23 +216,22 @@ class RoundTrip(unittest.TestCase):
         rng = random.Random(14)
         frame = [[1000 + (s // BANDS * 3) % 5 + rng.randint(0, 1) for s in range(LINE_SAMPLES)]
                  for _ in range(3)]
-        records = round_trip(self, [frame], Settings(bounds=(0, 0), lanes=2), check_states=True)
-        encoder = Encoder(Settings(bounds=(0, 0), lanes=2))
+        records = round_trip(self, [frame], make_settings(bounds=same_bounds(0)), check_states=True)
+        encoder = Encoder(make_settings(bounds=same_bounds(0)))
         encoder.encode_line(frame[0], frame_start=True)
         trace = trace_lane(frame[1], 0, encoder.state.copy(), records[0].reconstruction)
         self.assertEqual([item.recon for item in trace], records[1].reconstruction)
         self.assertGreater(sum(1 for item in trace if item.k == 0), 100)
 
-    def test_two_lanes(self):
+    def test_unequal_bounds(self):
         rng = random.Random(12)
         round_trip(self, [smooth_frame(rng, 4, step=40)],
-                   Settings(bounds=(1, 5), lanes=2, budget=300, threshold=100))
+                   make_settings(bounds=(1, 5, 3), budget=300, threshold=100))
 
     def test_two_frames(self):
         rng = random.Random(13)
         frames = [smooth_frame(rng, 3, step=30), smooth_frame(rng, 2, step=5, base=100)]
-        settings = Settings(bounds=(0, 3, 6), budget=200, threshold=100)
-        records = round_trip(self, frames, settings)
+        records = round_trip(self, frames, make_settings(bounds=(0, 3, 6), budget=200, threshold=100))
         self.assertEqual([r.frame_start for r in records], [True, False, False, True, False])
         self.assertEqual([r.line_number for r in records], [0, 1, 2, 0, 1])
         self.assertEqual(records[3].lane, 0)
@@ -241,8 +253,7 @@ class RunMode(unittest.TestCase):
                 head = [1000 + (p * 37) % 500 for p in range(PIXELS - tail)]
                 per_band.append(head + [0] * tail)
             frame.append(band_line(per_band))
-        settings = Settings(bounds=(0, 0), lanes=2, restart=1)
-        records = round_trip(self, [frame], settings)
+        records = round_trip(self, [frame], make_settings(bounds=same_bounds(0), restart=1))
 
         # the run codes: whole segments, and a last '1' only for a partial segment
         for i, record in enumerate(records):
@@ -269,7 +280,7 @@ class RunMode(unittest.TestCase):
 
     def test_run_of_511(self):
         frame = [constant_line([100, 200, 300, 400])] * 2
-        records = round_trip(self, [frame], Settings(restart=0))
+        records = round_trip(self, [frame], make_settings(restart=0))
         trace = trace_lane(frame[1], 0, LaneState(0), frame[0], [0] * BANDS)
         self.assertEqual(trace[0].mode, "regular")
         self.assertTrue(all(item.mode == "run" for item in trace[4:]))
@@ -290,7 +301,7 @@ class RunMode(unittest.TestCase):
             frame.append(band_line(per_band))
         for near in (0, 3):
             with self.subTest(near=near):
-                round_trip(self, [frame], Settings(bounds=(near, near), lanes=2, restart=1))
+                round_trip(self, [frame], make_settings(bounds=same_bounds(near), restart=1))
 
     def test_interruption_escapes(self):
         # a run from pixel 0 over a zero line, then a jump to mid-range: an escape at each RUNindex
@@ -310,7 +321,7 @@ class RunMode(unittest.TestCase):
             frame.append(band_line(per_band))
         for near in (0, 7):
             with self.subTest(near=near):
-                records = round_trip(self, [frame], Settings(bounds=(near, near), lanes=2, restart=1))
+                records = round_trip(self, [frame], make_settings(bounds=same_bounds(near), restart=1))
                 for record, first in zip(records, range(0, len(runs), BANDS)):
                     for band, run in enumerate(runs[first:first + BANDS]):
                         self.assertEqual(record.lengths[0][band][run], LIMIT, "run %d" % run)
@@ -327,7 +338,7 @@ class RunMode(unittest.TestCase):
             frame.append(line)
         for near in range(8):
             with self.subTest(near=near):
-                round_trip(self, [frame], Settings(bounds=(near, near), lanes=2, restart=4))
+                round_trip(self, [frame], make_settings(bounds=same_bounds(near), restart=4))
 
 
 class Wrap(unittest.TestCase):
@@ -357,7 +368,7 @@ class Wrap(unittest.TestCase):
             frame = self.wrap_frame(high)
             for near in (0, 7):
                 with self.subTest(high=high, near=near):
-                    records = round_trip(self, [frame], Settings(bounds=(near, near), lanes=2, restart=0),
+                    records = round_trip(self, [frame], make_settings(bounds=same_bounds(near), restart=0),
                                          check_states=True)
 
                     # the same lane again, traced line by line from the committed state
@@ -380,22 +391,26 @@ class Wrap(unittest.TestCase):
 class RateControl(unittest.TestCase):
 
     def test_choice_rule(self):
-        settings = Settings(bounds=(4, 1, 1), budget=100, threshold=50)
-        self.assertEqual(choose_lane(settings, 0, None), 1)
-        self.assertEqual(choose_lane(settings, 0, [10, 149, 149]), 1)
-        self.assertEqual(choose_lane(settings, 0, [10, 150, 149]), 2)
-        self.assertEqual(choose_lane(settings, 0, [149, 150, 150]), 0)
-        self.assertEqual(choose_lane(settings, 0, [150, 150, 150]), 0)
-        self.assertEqual(choose_lane(Settings(bounds=(2, 7, 7)), 10000, [1, 1, 1]), 1)
+        # previous sizes of lanes 0 to 2 and the lane expected, at level 0
+        chosen = make_settings(bounds=(4, 1, 1), budget=100, threshold=50)
+        self.assertEqual(choose_lane(chosen, 0, None), 1)
+        cases = [([10, 149, 149], 1), ([149, 150, 150], 0), ([150, 150, 150], 0),
+                 ([10, 150, 149], 2 if LANES == 3 else 0)]
+        for sizes, lane in cases:
+            self.assertEqual(choose_lane(chosen, 0, sizes[:LANES]), lane, sizes)
+
+        # nothing fits: the largest bound, ties to the lower lane
+        self.assertEqual(choose_lane(make_settings(bounds=(2, 7, 7)), 10000, [1] * LANES), 1)
+        self.assertEqual(choose_lane(make_settings(bounds=(7, 7, 7)), 10000, [1] * LANES), 0)
         self.assertEqual(update_level(10, 50, 100), 0)
         self.assertEqual(update_level((1 << 20) - 10, 3000, 100), (1 << 20) - 1)
 
     def test_lane_switching(self):
         rng = random.Random(40)
         frame = smooth_frame(rng, 12, step=25)
-        settings = Settings(bounds=(0, 3, 7), budget=250, threshold=50, restart=5)
-        records = round_trip(self, [frame], settings)
-        self.assertEqual({record.lane for record in records}, {0, 1, 2})
+        chosen = make_settings(bounds=(0, 3, 7), budget=250, threshold=50, restart=5)
+        records = round_trip(self, [frame], chosen)
+        self.assertEqual({record.lane for record in records}, set(range(LANES)))
 
         # the controller, restated from the line records
         level = 0
@@ -404,13 +419,13 @@ class RateControl(unittest.TestCase):
             if previous is None:
                 expected = 0
             else:
-                fits = [k for k in range(3) if level + previous[k] - settings.budget < settings.threshold]
+                fits = [k for k in range(LANES) if level + previous[k] - chosen.budget < chosen.threshold]
                 if fits:
-                    expected = min(fits, key=lambda k: (settings.bounds[k], k))
+                    expected = min(fits, key=lambda k: (chosen.bounds[k], k))
                 else:
-                    expected = max(range(3), key=lambda k: (settings.bounds[k], -k))
+                    expected = max(range(LANES), key=lambda k: (chosen.bounds[k], -k))
             self.assertEqual(record.lane, expected)
-            level = min((1 << 20) - 1, max(0, level + record.sizes[record.lane] - settings.budget))
+            level = min((1 << 20) - 1, max(0, level + record.sizes[record.lane] - chosen.budget))
             self.assertEqual(record.level, level)
             previous = record.sizes
 
@@ -421,11 +436,11 @@ class RateControl(unittest.TestCase):
     def test_encoder_traces(self):
         rng = random.Random(43)
         frame = smooth_frame(rng, 4, step=30)
-        settings = Settings(bounds=(1, 4, 6), budget=300, threshold=20, restart=3)
-        _, records = encode_frames([frame], settings, trace=True)
+        _, records = encode_frames([frame], make_settings(bounds=(1, 4, 6), budget=300, threshold=20,
+                                                     restart=3), trace=True)
         self.assertGreater(len({record.lane for record in records}), 1)
         for record in records:
-            for lane in range(3):
+            for lane in range(LANES):
                 trace = record.traces[lane]
                 self.assertEqual([(item.code, item.length) for item in trace], record.lane_codes(lane))
                 self.assertEqual([item.recon for item in trace], record.lane_reconstruction(lane))
@@ -435,8 +450,8 @@ class RateControl(unittest.TestCase):
     def test_restart_decodes_alone(self):
         rng = random.Random(41)
         frame = smooth_frame(rng, 7, step=20)
-        settings = Settings(bounds=(0, 2, 5), budget=400, threshold=100, restart=3)
-        records = round_trip(self, [frame], settings)
+        records = round_trip(self, [frame], make_settings(bounds=(0, 2, 5), budget=400, threshold=100,
+                                                     restart=3))
         words = [word for record in records[3:] for word in record.words]
         lines = Decoder().decode(words)
         self.assertEqual([line.samples for line in lines],
@@ -445,7 +460,7 @@ class RateControl(unittest.TestCase):
     def test_commit_edge_state(self):
         rng = random.Random(42)
         frame = smooth_frame(rng, 3)
-        encoder = Encoder(Settings(restart=0))
+        encoder = Encoder(make_settings(restart=0))
         encoder.encode_line(frame[0], frame_start=True)
         self.assertEqual(encoder.prev_prev0, [0] * BANDS)
         first = encoder.records[0].reconstruction
@@ -465,9 +480,9 @@ class Stream(unittest.TestCase):
     def test_clean_stream(self):
         rng = random.Random(50)
         frames = [smooth_frame(rng, 2), smooth_frame(rng, 3)]
-        settings = Settings(budget=300, threshold=100)
-        words, _ = encode_frames(frames, settings)
-        self.assertEqual(encode_stream(self.stream(frames), settings).words, words)
+        chosen = make_settings(budget=300, threshold=100)
+        words, _ = encode_frames(frames, chosen)
+        self.assertEqual(encode_stream(self.stream(frames), chosen).words, words)
 
     def test_marker_errors(self):
         rng = random.Random(51)
@@ -489,7 +504,7 @@ class Stream(unittest.TestCase):
         cases["eof without eol"] = samples
         for name, samples in cases.items():
             with self.subTest(case=name):
-                encoder = encode_stream(samples, Settings())
+                encoder = encode_stream(samples, make_settings())
                 self.assertEqual([record.marker_error for record in encoder.records],
                                  [False, True] + [False] * 6)
                 self.assertEqual([record.frame_start for record in encoder.records],
@@ -503,7 +518,7 @@ class Stream(unittest.TestCase):
         short = LINE_SAMPLES + 1000
         samples[short - 1][1:] = [True, True]
         samples = samples[:short] + samples[3 * LINE_SAMPLES:]
-        encoder = encode_stream(samples, Settings())
+        encoder = encode_stream(samples, make_settings())
         self.assertEqual([record.marker_error for record in encoder.records],
                          [False, True, False, False, False])
         self.assertEqual([record.frame_start for record in encoder.records],
@@ -513,15 +528,14 @@ class Stream(unittest.TestCase):
     def test_start_in_sync(self):
         rng = random.Random(52)
         frames = [smooth_frame(rng, 1), smooth_frame(rng, 2)]
-        encoder = encode_stream(self.stream(frames), Settings(), start_in_sync=True)
+        encoder = encode_stream(self.stream(frames), make_settings(), start_in_sync=True)
         self.assertEqual(len(encoder.records), 2)
         self.assertEqual(decode_frames(encoder.words), [frames[1]])
 
     def test_loss(self):
         rng = random.Random(53)
         frames = [smooth_frame(rng, 7, step=6)]
-        settings = Settings(restart=3)
-        encoder = encode_stream(self.stream(frames), settings, loss_before=[4])
+        encoder = encode_stream(self.stream(frames), make_settings(restart=3), loss_before=[4])
         self.assertEqual([record.dropped for record in encoder.records],
                          [False, False, False, False, True, True, False])
         self.assertEqual([record.loss for record in encoder.records],
@@ -533,5 +547,9 @@ class Stream(unittest.TestCase):
 
 
 if __name__ == "__main__":
-    result = unittest.main(exit=False, verbosity=1).result
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--lanes", type=int, choices=(2, 3), default=2)
+    known, rest = parser.parse_known_args()
+    LANES = known.lanes
+    result = unittest.main(argv=sys.argv[:1] + rest, exit=False, verbosity=1).result
     sys.exit(0 if result.wasSuccessful() else 1)

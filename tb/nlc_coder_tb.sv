@@ -1,7 +1,16 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of nlc_coder, driven by tests/cases/<test>.hex
+// (NLC_CODER_L3: nlc_coder_l3, driven by tests/cases/l3/<test>.hex)
 module nlc_coder_tb;
+
+`ifdef NLC_CODER_L3
+  localparam string CASE_FOLDER = "tests/cases/l3/";
+  localparam string GENERATOR = "tests/gen_cases.py --lanes 3";
+`else
+  localparam string CASE_FOLDER = "tests/cases/";
+  localparam string GENERATOR = "tests/gen_cases.py";
+`endif
 
   localparam int VECTOR_WORDS = 1 << 17;
   localparam int HEADER_WORDS = 16;
@@ -120,7 +129,11 @@ module nlc_coder_tb;
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef NLC_CODER_L3
+  nlc_coder_l3 dut (
+`else
   nlc_coder dut (
+`endif
       .clk_core(clk_core),
       .rst_core_n(rst_core_n),
       .pix_valid(pix_valid),
@@ -339,9 +352,9 @@ module nlc_coder_tb;
         start = int'(entry);
       end
     end
-    fail($sformatf("dl word %0d is %08h, expected %08h: line %0d of the stream (header %08h, coded line %0d), word %0d of the line; see tests/gen_cases.py --explain %s %0d",
+    fail($sformatf("dl word %0d is %08h, expected %08h: line %0d of the stream (header %08h, coded line %0d), word %0d of the line; see %s --explain %s %0d",
                    word_index, got, expected, line, vectors[line_base + 4 * line + 2],
-                   vectors[line_base + 4 * line + 3], word_index - start, test_name, word_index));
+                   vectors[line_base + 4 * line + 3], word_index - start, GENERATOR, test_name, word_index));
   endtask
 
   task automatic take_word(input logic [31:0] word);
@@ -948,10 +961,10 @@ module nlc_coder_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {CASE_FOLDER, test_name, ".hex"};
     $readmemh(path, vectors);
     if (vectors[0] !== MAGIC)
-      fail($sformatf("%s is missing or not a vector file of tests/gen_cases.py", path));
+      fail($sformatf("%s is missing or not a vector file of %s", path, GENERATOR));
     sample_count = int'(vectors[1]);
     word_count = int'(vectors[2]);
     line_count = int'(vectors[3]);
