@@ -26,7 +26,8 @@ reason from a report, a review or a failing test, named in its commit.
 
 The top parameter ``LANES`` sets the number of lanes (2 or 3). The value in
 use is 2, chosen at the first synthesis: three lanes gave about 44,000 cells
-against the 32,000 planned, two about 34,000 (see runs/sizing.rst).
+against the 32,000 planned, two about 34,000 (see runs/sizing.rst). The
+derivative ``nlc_coder_l3`` uses 3 (see "Three-lane derivative" below).
 
 Clocks, resets and modes
 ------------------------
@@ -641,3 +642,61 @@ The power grid has Metal1 followpins on every row and TopMetal1 stripes,
 supply pins. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch
 cross the macro's Metal4 VDD!, VDDARRAY! and VSS! stripes and join the
 TopMetal1 stripes. VDDARRAY! is joined to VDD.
+
+Three-lane derivative
+---------------------
+
+``nlc_coder_l3`` is the same frozen RTL at ``LANES`` = 3, hardened as a
+block of its own beside ``nlc_coder``. Its top module only instantiates
+``nlc_coder`` at three lanes (instance ``core``), so it has exactly the
+ports, modes, clocks and interface of ``nlc_coder``, and every instance
+name in its netlists starts with ``core.``. Everything above about the
+function holds for it with three lanes. The line buffer's four regions are
+then all in use, and each of the three lanes can be chosen for a line and
+be the source of a line-end copy. Its flow is in ``flow/nlc_coder_l3`` and
+its build in ``build/nlc_coder_l3`` (``make DESIGN=nlc_coder_l3``).
+
+The frozen RTL at three lanes synthesizes to 45,051 cells without the
+buffers that mapping leaves (802,162 um² with scan), against 34,298 for
+``nlc_coder``. With 32% of growth and the nine macros (2.38 mm²) at 54%
+utilization, the core is 6,360,352 um², which is 3,090.24 x 2,060.10 um at
+3:2 on the row and site grid. The die is 3,110.40 x 2,082.78 um
+(6,478,289 um²).
+
+============== ============ ===================================================
+band           height (um)  contents
+============== ============ ===================================================
+south strip    60.5         as in ``nlc_coder``
+tier S         336.5        bank O of lanes 0, 1 and 2, pins up (MX)
+lane channel   532.9        each lane's logic between its bank E and bank O
+tier U         336.5        bank E of lanes 0, 1 and 2, pins down (R0)
+shared channel 408.4        as in ``nlc_coder``
+tier N         385.4        line bank A, line bank B and the FIFO, pins down
+============== ============ ===================================================
+
+The bands follow the same rule as ``nlc_coder``'s: the south strip gets its
+60 um floor, and the channels split the 941.8 um left in proportion to the
+lanes' and the shared units' areas (462,567 and 353,507 um²). The three lane
+columns leave four gaps of 184.2 um and the north tier four of 209.0 um.
+The pins, the power grid and the layers are those of ``nlc_coder``.
+
+Each lane's logic is held in a region during global placement, as wide as
+its banks and bounded by the pin keep-outs of its bank O and bank E
+(784.5 x 492.9 um). A lane's registers and macros belong to it by name, and
+a gate joins it when every register and macro pin it feeds belongs to the
+lane, which takes stages N to 6 of the lane and the muxes in front of its
+bank pins. The placer counts every placement blockage of the core as fixed
+area inside each region, so the pin keep-outs are lifted for global
+placement and put back before legalization. The read registers of every
+bank, the context banks' included, are placed under their pins.
+
+The ``clk_core`` tree is built as in ``nlc_coder`` with three changes,
+because at the slow corner a ``sg13g2_buf_16`` stage takes about 0.11 ns
+whatever its load up to 0.1 pF and the tree's delay is its count of levels.
+The tree uses ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, 600 um apart,
+with the tool's rule of double width and spacing on its upper half. The wire
+from the pin to the root is a trunk of ``sg13g2_buf_16`` 1,000 um apart,
+east along the shared channel and then south, under the same rule. The
+tree stage stops when the latest arrival on the placed database, before
+repair, exceeds 2.5 ns. The context banks get no lead, and the line banks
+and the FIFO lead by 0.2 ns as in ``nlc_coder``.
