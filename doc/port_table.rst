@@ -23,9 +23,12 @@ port 1 on the gated read clock, in the same way.
 ``scan_en``.
 
 The table lists every memory and clock-gating cell of both kits, with counts
-for the block as built, with two lanes. A row whose cell is ``-`` has no counterpart
-in that kit. The same table is read by the check below
-(``flow/port_table.tsv``).
+for ``nlc_coder`` as built, with two lanes. A row whose cell is ``-`` has no
+counterpart in that kit. The same table is read by the check below
+(``flow/port_table.tsv``). The three-lane derivative ``nlc_coder_l3`` has
+the same rows with its own counts (six context banks and their read gates,
+twelve lane clock gates, eight line-buffer gates), in
+``flow/nlc_coder_l3/port_table.tsv``.
 
 .. csv-table:: Port table
    :file: ../flow/port_table.tsv

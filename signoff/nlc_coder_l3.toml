@@ -1,6 +1,6 @@
 include = "signoff/nlc_coder_l3.limits.toml"
 design = "designs/nlc_coder_l3.json"
-patience = 4
+patience = 6
 
 # -D stage=3_place judges the logic of the placed database while the
 # layout is not finished

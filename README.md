@@ -89,11 +89,17 @@ The test command, which CI runs:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, synthesis, floorplan and placement with
-the project's floorplan and scan check, the early sign-off run on the placed
-database, the sky130 reference synthesis with the port-table check, and the
-four-state reset simulation. It takes about 12 minutes on an idle machine.
+For each block, `nlc_coder` and `nlc_coder_l3` side by side, it runs the
+reference model's tests at the block's lane count, the sign-off command's
+lock, design, bench, coverage and mutant checks, synthesis, floorplan and
+placement with the project's floorplan and scan check, the early sign-off
+run on the placed database, the sky130 reference synthesis with the
+port-table check, and the four-state reset simulation. Each block's log is
+build/ci_DESIGN.log.
+
+Every make target below works on `nlc_coder` by default and on the
+three-lane derivative with `DESIGN=nlc_coder_l3` (databases in
+build/nlc_coder_l3/, stage scripts in flow/nlc_coder_l3/).
 
 | command | what it does |
 |---|---|
@@ -110,7 +116,8 @@ four-state reset simulation. It takes about 12 minutes on an idle machine.
 | `make check-port-table` | port table against both netlists |
 | `make reset-sim` | four-state reset simulation |
 | `make sky130-workload` | the workload run on the sky130 netlist |
-| `python3 tests/gen_cases.py` | regenerates the bench's vector files from the model |
+| `python3 tests/gen_cases.py` | regenerates the bench's vector files from the model (`--lanes 3`: tests/cases/l3 for `nlc_coder_l3`) |
+| `make insertion-cts` | insertion delay on the tree stage's database, with estimated wires |
 
 ## Tools
 
