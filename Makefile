@@ -28,12 +28,14 @@ TOP_RTL :=
 SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_crossings.sdc \
 	constraints/nlc_coder_func.sdc constraints/nlc_coder_shift.sdc
 PLACE_MORE :=
+ECO_MORE :=
 else ifeq ($(DESIGN),nlc_coder_l3)
 THREADS := 12
 TOP_RTL := rtl/l3/nlc_coder_l3.v
 SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
 	constraints/nlc_coder_l3_crossings.sdc constraints/nlc_coder_shift.sdc
 PLACE_MORE := $(FLOW)/regions.tcl
+ECO_MORE := $(FLOW)/eco_check.py
 else
 $(error DESIGN is nlc_coder or nlc_coder_l3)
 endif
@@ -54,7 +56,7 @@ ROUTED := $(BUILD)/5_eco.odb
 else
 ROUTED := $(BUILD)/5_route.odb
 endif
-ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl $(ECO_MORE)
 FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FLOW)/final.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl
 
 # Runs a stage, logging it and its wall time
@@ -125,6 +127,9 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,$(OPENROAD) $(FLOW)/extract.tcl)
 	$(call run_stage,5_eco,$(OPENROAD) $(FLOW)/eco.tcl)
 	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(OPENROAD) $(FLOW)/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
+ifneq ($(ECO_MORE),)
+	$(call run_stage,5_eco_check,(ECO_BEFORE=$(BUILD)/5_route.odb ECO_AFTER=$@ ECO_ROUTED=$(BUILD)/eco_routed_nets.txt openroad -python -no_init -exit $(FLOW)/eco_check.py || (rm -f $@; exit 1)))
+endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) $(FLOW)/final.tcl)

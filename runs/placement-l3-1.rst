@@ -54,6 +54,7 @@ T8   no regions (the flow of ``nlc_coder``)                  -0.493       -8.4  
 T9   regions for the first pass only, then incremental      -5.682       -1765.8      915
 T10  T3 without routability-driven placement                -1.363       -97.1        215
 T11  T3 at a density of 0.50                                -2.437       -284.8       389
+T12  T3, placer buffers moved into their lane (see below)   -1.417       -73.8        177
 ==== ====================================================== ============ ============ ========
 
 In T1 and T2 the gates left out of the regions were pushed outside them
@@ -110,6 +111,18 @@ hold at +0.299 ns (slow) and +0.146 ns (fast) and 2,231 hold buffers. Global
 routing then found no overflow (15.8% of the resources used, Metal2 29.9%
 and Metal3 32.6% at most), and read -0.645 ns of setup against
 ``nlc_coder``'s -0.780 ns at that stage.
+
+T12 was run later, at commit 7318e21 with 3 threads. After the
+timing-driven global placement, each buffer that the placer's resizer had
+added (4,618 of them, all outside the regions) and whose cells all belong
+to one lane, directly or through such buffers, was moved to the middle of
+its pins inside that lane's region: 2,182 buffers moved. TNS fell from
+-97.1 to -73.8 ns and the failing endpoints from 215 to 177, but the worst
+path got 0.054 ns worse. It is the same path from lane 0's bound register
+to bank E's ``A_DIN[21]``, 45 cells deep, whose last gate
+(``sg13g2_nand3_1``, 0.94 ns into 82 fF) drives the pin net from the
+middle of the region. The buffer move does not shorten it, so T12 was not
+adopted.
 
 Decision
 --------

@@ -89,6 +89,9 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: clock net $name rerouted"
+    }
     incr touched
 }
 puts "eco: $touched nets rerouted"
@@ -108,4 +111,5 @@ check_supplies
 # its own
 write_db $build/5_eco_global.odb
 close [open $build/eco_retry_nets.txt w]
+close [open $build/eco_routed_nets.txt w]
 puts [format "%s done in %.0f s" $::stage [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]

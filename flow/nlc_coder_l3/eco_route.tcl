@@ -27,7 +27,25 @@ foreach name $retry_nets {
     }
 }
 
-# Nets left without wires
+# Nets under a non-default rule
+# The router rewrites every such net that it finds routed, and on the first
+# ECO it cut three of the clk_core trunk's nets open: clock_trunk_0 lost
+# 470 um of Metal5 and clk_core its stub to the pin, with no violation
+# reported. These nets (the trunk and the tree's upper levels) lose their
+# wires here and are routed again on their own guides, as the route stage
+# did.
+set rule_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rule_nets
+    }
+}
+puts "eco: $rule_nets nets under a non-default rule routed again"
+
+# Nets left without wires, listed for the check after the route
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -36,6 +54,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $unrouted] nets to route"
+set handle [open $build/eco_routed_nets.txt a]
+puts $handle [join $unrouted \n]
+close $handle
 
 # A pin without access point ends the attempt with exit code 3, after its
 # net is added to the retry file. The next attempt starts in a new session
