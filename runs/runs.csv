@@ -27,3 +27,11 @@ route-4 routed,d9882d7,no,routed (extracted; before ECO),0.210,0.000,-0.005,,0 (
 route-4 final,d9882d7,no,GDS (extracted; after ECO),0.212,0.000,0.101,0,0 (router),2691446,route-4.rst
 signoff-4,4c5fb39,no,GDS (sign-off extraction),0.212,0.000,0.038,0,0,2691446,signoff-4.rst
 signoff-5 (release),1c43bfe,no,GDS (sign-off extraction; release bars),0.212,0.000,0.038,0,0,2691446,signoff-5.rst
+nlc_coder_l3 place-1 (T3),76c073a,no,placement,-1.363,-97.133,,,,3290366,placement-l3-1.rst
+nlc_coder_l3 place (no regions; T8),76c073a,yes,placement,-0.493,-8.378,,,,,placement-l3-1.rst
+nlc_coder_l3 cts-1 (C3),76c073a,no,clock tree,0.211,0.000,0.146,,,3416565,cts-l3-1.rst
+nlc_coder_l3 cts (nlc_coder's tree; C2),76c073a,yes,clock tree,0.130,0.000,0.134,,,3426973,cts-l3-1.rst
+nlc_coder_l3 route-1 global,76c073a,no,global route,-0.645,-47.022,-0.160,0,,,route-l3-1.rst
+nlc_coder_l3 route-1 routed,7318e21,no,routed (extracted; before ECO),0.179,0.000,-0.115,0,0 (router),,route-l3-1.rst
+nlc_coder_l3 eco-1,7318e21,yes,ECO routed (clk_core trunk cut open; not used),,,,,0 (router),,route-l3-1.rst
+nlc_coder_l3 eco-2 final,c4079d5,no,GDS (extracted; after ECO),0.197,0.000,0.094,0,0 (router),,route-l3-1.rst
