@@ -124,6 +124,18 @@ to bank E's ``A_DIN[21]``, 45 cells deep, whose last gate
 middle of the region. The buffer move does not shorten it, so T12 was not
 adopted.
 
+Picture
+-------
+
+.. figure:: nlc_coder_l3_place.png
+
+   The adopted placement T3 (``build/nlc_coder_l3/3_place.def``). Blue:
+   the nine SRAM macros, each lane's bank O in the bottom tier and bank E in
+   the middle tier, the line banks and the FIFO in the top tier. Orange:
+   scan flip-flops. Grey: other logic cells. Green: buffers and inverters.
+   Each lane's logic fills the channel between its two banks, and the
+   shared units sit in the channel under the top tier.
+
 Decision
 --------
 

@@ -35,3 +35,5 @@ nlc_coder_l3 route-1 global,76c073a,no,global route,-0.645,-47.022,-0.160,0,,,ro
 nlc_coder_l3 route-1 routed,7318e21,no,routed (extracted; before ECO),0.179,0.000,-0.115,0,0 (router),,route-l3-1.rst
 nlc_coder_l3 eco-1,7318e21,yes,ECO routed (clk_core trunk cut open; not used),,,,,0 (router),,route-l3-1.rst
 nlc_coder_l3 eco-2 final,c4079d5,no,GDS (extracted; after ECO),0.197,0.000,0.094,0,0 (router),,route-l3-1.rst
+nlc_coder_l3 signoff-l3-0 (ECO=0; stopped before DRC),c4079d5,no,GDS (sign-off extraction; no ECO),0.179,0.000,-0.115,0,,,signoff-l3-1.rst
+nlc_coder_l3 signoff-l3-1,c4079d5,no,GDS (sign-off extraction; after ECO),0.197,0.000,0.094,0,0,3418611,signoff-l3-1.rst

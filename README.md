@@ -8,7 +8,9 @@ and sends that lane's codes as 32-bit words behind a line header through a
 two-port FIFO into the 80 MHz downlink clock. An AHB-Lite slave on the 50 MHz
 fabric clock holds the settings and status. The block is `nlc_coder`,
 closed flat on IHP SG13G2 with Metal1 to TopMetal1; the same RTL is
-synthesized for sky130 only as a reference.
+synthesized for sky130 only as a reference. A second block from the same
+RTL, `nlc_coder_l3`, has the three lanes and nine SRAMs of the plan (see
+"Three-lane derivative" below).
 
 ![routed nlc_coder](runs/nlc_coder_route.png)
 
@@ -82,6 +84,58 @@ is GDS, abstract LEF with antenna figures, netlist, scan chains, Liberty for
 both modes at three corners, SPEF at three corners, complete SDC for both
 modes, port table and the sky130 synthesis report. doc/integration.rst
 gives the figures that the chip level needs from route-4.
+
+## Three-lane derivative nlc_coder_l3
+
+`nlc_coder_l3` is the same frozen RTL at `LANES` = 3, the configuration
+that the requirements plan, hardened as a second block with exactly
+`nlc_coder`'s ports, modes and clocks and nine SRAM macros. Its top only
+instantiates `nlc_coder` at three lanes. The specification's section
+"Three-lane derivative" gives its floorplan, lane regions and clock trunk.
+
+![routed nlc_coder_l3](runs/nlc_coder_l3_route.png)
+
+The routed block after the timing ECO (flow of commit c4079d5), the
+database of signoff-l3-1. Blue: the nine SRAM macros, the three lanes'
+bank O in the bottom tier and bank E in the middle tier, and the line banks
+A and B and the output FIFO in the top tier. Orange: scan flip-flops. Grey:
+other logic cells. Green: buffers and inverters, including the clock tree
+and the repair and hold buffers. Wires, fill and the power grid are not
+drawn. The pins sit on the same edges as `nlc_coder`'s. The placed picture
+and its caption are in runs/placement-l3-1.rst.
+
+**Status: SIGNOFF PASS (signoff-l3-1), not yet released.** `make
+DESIGN=nlc_coder_l3 signoff` at commit c4079d5 (signoff-l3-1) rebuilt the
+final stage and GDS after the timing ECO and ended SIGNOFF PASS, with 29
+checks passed and every one of the project's own checks passing. Its
+placement missed the bar set for it (below). Its views and a release come
+next. The smallest margins are setup +0.197 ns at the slow corner and hold
++0.041 ns at the fast corner in shift mode.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput | a line every 2,816 cycles, no stall | line_cycles 2,816, stall_cycles 0 | bench in signoff-l3-1, c4079d5 |
+| function, RTL | bit-exact against the model, lane 2 included | 15 of 15 bench items on tests/cases/l3; coverage 99.92% of lines and 99.67% of branches; mutants 93% of all draws and 95% of control draws caught | signoff-l3-1, c4079d5; runs/mutants-l3-1.rst |
+| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes | signoff-l3-1 (and scripts/sky130_workload), c4079d5 |
+| size | at most 64,000 cells | 45,051 logic cells (48,265 with synthesis buffers), 802,162 um2 | runs/sizing-l3.rst, 76c073a; size in signoff-l3-1 |
+| outline | 3:2, 54% utilization | core 3,090.24 x 2,060.10 um (aspect 1.500), die 3,110.40 x 2,082.78 um (6,478,289 um2); utilization 53.7% after routing | runs/sizing-l3.rst; signoff-l3-1, c4079d5 |
+| placement | accepted when its worst setup is no worse than `nlc_coder`'s -0.303 ns | **missed**: -1.363 ns (TNS -97.1 ns, 215 endpoints) with the lanes in their regions | runs/placement-l3-1.rst, 76c073a |
+| setup, slow, 5% OCV | WNS >= 0 | +0.197 ns func (lane 1's bound register to its bank O's write data); shift +6.235 ns | signoff-l3-1, c4079d5 |
+| hold, slow and fast | >= 0 | func +0.278 ns slow, +0.094 ns fast; shift +0.248 ns slow, +0.041 ns fast | signoff-l3-1, c4079d5 |
+| core insertion delay | <= 2.7 ns; tree estimate <= 2.5 ns | estimate 2.066 ns at the tree stage; 0.902 to 2.273 ns routed, extracted (SRAM clock pins 1.732 to 2.163 ns) | runs/cts-l3-1.rst; signoff-l3-1, c4079d5 |
+| clock tree | | clock slew 47.9 ps, skew 0.587 ns, port skew 0.118 ns | signoff-l3-1, c4079d5 |
+| static IR drop | <= 3% per rail | 0.17% (2.08 mV) worst rail, fed at the block's TopMetal1 pins | signoff-l3-1, c4079d5 |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11, 0 opens, 0 shorts | signoff-l3-1, c4079d5 |
+| power | | 99.7 mW on the workload | signoff-l3-1, c4079d5 |
+
+The placement bar is not met. The lanes' loop paths from each lane's bound
+register to its banks' write data read -1.363 ns at placement, where the
+tree stage's repair then reaches +0.211 ns (`nlc_coder` +0.320 ns). Twelve
+placements were tried (runs/placement-l3-1.rst). The first timing ECO's
+router cut the clk_core trunk open without reporting it. The ECO now routes
+every net under a non-default rule afresh and checks that no other net lost
+wire (runs/route-l3-1.rst). Hand-off views of the derivative are not built
+yet.
 
 ## Using the repository
 
