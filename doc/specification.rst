@@ -700,3 +700,8 @@ east along the shared channel and then south, under the same rule. The
 tree stage stops when the latest arrival on the placed database, before
 repair, exceeds 2.5 ns. The context banks get no lead, and the line banks
 and the FIFO lead by 0.2 ns as in ``nlc_coder``.
+
+The timing ECO routes the trunk and the tree's upper levels again from
+their guides, with the nets that it repaired, because the router rewrote
+every routed net under a non-default rule and once cut the trunk open while
+doing so. A check after the ECO fails it when any other net loses wire.
