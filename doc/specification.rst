@@ -659,9 +659,9 @@ its build in ``build/nlc_coder_l3`` (``make DESIGN=nlc_coder_l3``).
 The frozen RTL at three lanes synthesizes to 45,051 cells without the
 buffers that mapping leaves (802,162 um² with scan), against 34,298 for
 ``nlc_coder``. With 32% of growth and the nine macros (2.38 mm²) at 54%
-utilization, the core is 6,360,352 um², which is 3,090.24 x 2,060.10 um at
-3:2 on the row and site grid. The die is 3,110.40 x 2,082.78 um
-(6,478,289 um²).
+utilization, the core needs 6,360,352 um², which becomes 3,090.24 x
+2,060.10 um (6,366,203 um²) at 3:2 on the row and site grid. The die is
+3,110.40 x 2,082.78 um (6,478,279 um²).
 
 ============== ============ ===================================================
 band           height (um)  contents

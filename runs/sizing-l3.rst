@@ -48,7 +48,7 @@ macros are added and the sum fills 54% of a 3:2 core:
 
 The core is 3,090.24 x 2,060.10 um (6,366,203 um2, aspect 1.50005), and the
 die adds 10.08 um at the sides and 11.34 um at the top and bottom (whole
-sites and rows): 3,110.40 x 2,082.78 um, 6,478,289 um2.
+sites and rows): 3,110.40 x 2,082.78 um, 6,478,279 um2.
 
 Bands
 -----

@@ -118,7 +118,7 @@ next. The smallest margins are setup +0.197 ns at the slow corner and hold
 | function, RTL | bit-exact against the model, lane 2 included | 15 of 15 bench items on tests/cases/l3; coverage 99.92% of lines and 99.67% of branches; mutants 93% of all draws and 95% of control draws caught | signoff-l3-1, c4079d5; runs/mutants-l3-1.rst |
 | function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes | signoff-l3-1 (and scripts/sky130_workload), c4079d5 |
 | size | at most 64,000 cells | 45,051 logic cells (48,265 with synthesis buffers), 802,162 um2 | runs/sizing-l3.rst, 76c073a; size in signoff-l3-1 |
-| outline | 3:2, 54% utilization | core 3,090.24 x 2,060.10 um (aspect 1.500), die 3,110.40 x 2,082.78 um (6,478,289 um2); utilization 53.7% after routing | runs/sizing-l3.rst; signoff-l3-1, c4079d5 |
+| outline | 3:2, 54% utilization | core 3,090.24 x 2,060.10 um (aspect 1.500), die 3,110.40 x 2,082.78 um (6,478,279 um2); utilization 53.7% after routing | runs/sizing-l3.rst; signoff-l3-1, c4079d5 |
 | placement | accepted when its worst setup is no worse than `nlc_coder`'s -0.303 ns | **missed**: -1.363 ns (TNS -97.1 ns, 215 endpoints) with the lanes in their regions | runs/placement-l3-1.rst, 76c073a |
 | setup, slow, 5% OCV | WNS >= 0 | +0.197 ns func (lane 1's bound register to its bank O's write data); shift +6.235 ns | signoff-l3-1, c4079d5 |
 | hold, slow and fast | >= 0 | func +0.278 ns slow, +0.094 ns fast; shift +0.248 ns slow, +0.041 ns fast | signoff-l3-1, c4079d5 |
