@@ -82,12 +82,12 @@ def read_figures(path):
 
 
 # A wrapper whose ports are those of the final netlist, around one instance
-def write_wrapper(netlist, path):
+def write_wrapper(design, netlist, path):
     with open(netlist) as handle:
         text = handle.read()
-    header = re.search(r"\bmodule\s+nlc_coder\s*\((.*?)\);(.*?)\n\s*(wire|sg13g2_|RM_)", text, re.S)
+    header = re.search(rf"\bmodule\s+{design}\s*\((.*?)\);(.*?)\n\s*(wire|sg13g2_|RM_)", text, re.S)
     if not header:
-        error(f"no module nlc_coder header in {netlist}")
+        error(f"no module {design} header in {netlist}")
     declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", header.group(2), re.M)
     if not declarations:
         error(f"no port declarations in {netlist}")
@@ -99,9 +99,9 @@ def write_wrapper(netlist, path):
             lines.append(f"  {direction} {width} {name.strip()};")
     connections = ",\n".join(f"    .{name}({name})" for name in names)
     with open(path, "w") as handle:
-        handle.write(f"module nlc_coder_model_top ({', '.join(names)});\n")
+        handle.write(f"module {design}_model_top ({', '.join(names)});\n")
         handle.write("\n".join(lines) + "\n")
-        handle.write(f"  nlc_coder block (\n{connections}\n  );\nendmodule\n")
+        handle.write(f"  {design} block (\n{connections}\n  );\nendmodule\n")
 
 
 # clk_core insertion delay to a rising edge, as the model states it
@@ -120,6 +120,7 @@ def model_insertion(library):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="nlc_coder", choices=["nlc_coder", "nlc_coder_l3"])
     parser.add_argument("--views", default="build/nlc_coder/views")
     parser.add_argument("--database", default="build/nlc_coder/6_final.odb")
     parser.add_argument("--parasitics", default="build/nlc_coder", help="folder of 6_final_CORNER.spef")
@@ -133,12 +134,13 @@ def main():
     tolerance_ns = 0.010
 
     os.makedirs(args.out, exist_ok=True)
-    netlist = os.path.join(args.views, "nlc_coder.v")
+    design = args.design
+    netlist = os.path.join(args.views, f"{design}.v")
     for path in [netlist, args.database]:
         if not os.path.isfile(path):
             error(f"{path} is missing")
     wrapper = os.path.join(args.out, "model_top.v")
-    write_wrapper(netlist, wrapper)
+    write_wrapper(design, netlist, wrapper)
 
     flat = {}
     if args.flat:
@@ -147,16 +149,17 @@ def main():
     model = {}
     started = time.time()
     for mode, samples in SAMPLES.items():
-        sdc = os.path.join(args.views, f"nlc_coder_{mode}.sdc")
+        sdc = os.path.join(args.views, f"{design}_{mode}.sdc")
         ports = " ".join(f"{{{port}}} {clock}" for _, port, clock in samples)
         for role, corner in CORNERS.items():
             key = f"{mode} {role}"
-            library = os.path.join(args.views, f"nlc_coder_{mode}_{corner}.lib")
+            library = os.path.join(args.views, f"{design}_{mode}_{corner}.lib")
             spef = os.path.join(args.parasitics, f"6_final_{role}.spef")
             for path in [sdc, library] + ([] if args.flat else [spef]):
                 if not os.path.isfile(path):
                     error(f"{path} is missing")
-            common = {"FIGURE_SDC": sdc, "FIGURE_CORNER": role, "FIGURE_PORTS": ports}
+            common = {"FIGURE_SDC": sdc, "FIGURE_CORNER": role, "FIGURE_PORTS": ports,
+                      "FLOW_SETUP": f"flow/{design}/setup.tcl"}
 
             if not args.flat:
                 figures = os.path.join(args.out, f"flat_{mode}_{role}.txt")

@@ -1,5 +1,9 @@
 # Port timing of the flat block (openroad) or of its model (sta), one mode and corner a session
-source flow/nlc_coder/setup.tcl
+if {[info exists ::env(FLOW_SETUP)]} {
+    source $::env(FLOW_SETUP)
+} else {
+    source flow/nlc_coder/setup.tcl
+}
 source flow/lib/kit.tcl
 
 set kind $::env(FIGURE_KIND)

@@ -11,15 +11,15 @@ import sys
 import klayout.db
 
 DESCRIPTIONS = [
-    (r"nlc_coder\.gds$", "layout, streamed from the final database"),
-    (r"nlc_coder\.lef$", "abstract with pins, obstructions and antenna figures"),
-    (r"nlc_coder\.v$", "final netlist, fill cells removed"),
-    (r"nlc_coder_(func|shift)\.sdc$", "constraints of the mode, as read and written out"),
-    (r"nlc_coder_(func|shift)_.*\.lib$", "timing model of the mode at the corner"),
-    (r"nlc_coder_(slow|typical|fast)\.spef$", "parasitics at the corner"),
-    (r"nlc_coder_scan_chains\.txt$", "scan chains in shift order"),
+    (r"DESIGN\.gds$", "layout, streamed from the final database"),
+    (r"DESIGN\.lef$", "abstract with pins, obstructions and antenna figures"),
+    (r"DESIGN\.v$", "final netlist, fill cells removed"),
+    (r"DESIGN_(func|shift)\.sdc$", "constraints of the mode, as read and written out"),
+    (r"DESIGN_(func|shift)_.*\.lib$", "timing model of the mode at the corner"),
+    (r"DESIGN_(slow|typical|fast)\.spef$", "parasitics at the corner"),
+    (r"DESIGN_scan_chains\.txt$", "scan chains in shift order"),
     (r"port_table\.(tsv|rst)$", "sky130 to IHP port table"),
-    (r"nlc_coder_sky130_synthesis\.rpt$", "sky130 reference synthesis report"),
+    (r"DESIGN_sky130_synthesis\.rpt$", "sky130 reference synthesis report"),
 ]
 
 
@@ -55,14 +55,16 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--gds", required=True, help="the layout that was copied")
     parser.add_argument("--parasitics", required=True, help="the folder of the SPEF files that were copied")
+    parser.add_argument("--design", default="nlc_coder", choices=["nlc_coder", "nlc_coder_l3"])
     args = parser.parse_args()
+    descriptions = [(pattern.replace("DESIGN", args.design), text) for pattern, text in DESCRIPTIONS]
 
     # The layout must hold the database's instances, or it is from another run.
     with open(os.path.join(args.views, "logs", "database.txt")) as handle:
         found = re.search(r"instances (\d+)", handle.read())
     if not found:
         fail("no instance count in logs/database.txt")
-    gds = os.path.join(args.views, "nlc_coder.gds")
+    gds = os.path.join(args.views, f"{args.design}.gds")
     placed = layout_instances(gds)
     if placed != int(found.group(1)):
         fail(f"{gds} has {placed} cell instances, the database {found.group(1)}: the GDS is from another run")
@@ -74,17 +76,17 @@ def main():
                    if os.path.isfile(os.path.join(args.views, name)) and name != "manifest.txt")
     rows = []
     for name in names:
-        what = next((text for pattern, text in DESCRIPTIONS if re.match(pattern, name)), None)
+        what = next((text for pattern, text in descriptions if re.match(pattern, name)), None)
         if what is None:
             fail(f"{name} is no hand-off view")
         path = os.path.join(args.views, name)
         rows.append((name, os.path.getsize(path), sha256(path), what))
-    for pattern, text in DESCRIPTIONS:
+    for pattern, text in descriptions:
         if not any(re.match(pattern, name) for name in names):
             fail(f"no file for: {text}")
 
     with open(os.path.join(args.views, "manifest.txt"), "w") as handle:
-        handle.write("# nlc_coder hand-off views\n")
+        handle.write(f"# {args.design} hand-off views\n")
         handle.write(f"commit      {commit}\n")
         if changes:
             handle.write(f"tree        dirty, {len(changes)} files changed or new:\n")

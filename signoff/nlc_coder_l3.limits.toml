@@ -106,11 +106,18 @@ max = 2816
 figure = "bench_stall_cycles"
 max = 0
 
-# Outline: a 3:2 core; the die area joins once the outline is fixed from
-# this level's first synthesis at 54% utilization
+# Outline, fixed from this level's first synthesis: the 3:2 core that holds
+# the cells, with the tree's and repairs' growth, and the nine macros at 54%
+# utilization, and the die around it (core 3,090.24 x 2,060.10 um, die
+# 3,110.40 x 2,082.78 um)
 
 [[goal]]
 figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 1.49
 max = 1.51
+
+[[goal]]
+figure = "die_area_um2"
+min = 6477500
+max = 6479000

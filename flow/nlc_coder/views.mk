@@ -1,4 +1,4 @@
-# Hand-off views of the final database, in build/nlc_coder/views
+# Hand-off views of the final database, in build/DESIGN/views
 
 VIEWS := $(BUILD)/views
 VIEW_THREADS := 4
@@ -12,14 +12,25 @@ VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARASITICS)/6_final_$(corne
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 VIEW_OPENROAD_PYTHON := openroad -python -no_init -exit -threads $(VIEW_THREADS)
 
-views: $(BUILD)/6_final.odb $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_SCAN_REPORT) build/sky130/nlc_coder.v
+# Port table and sky130 reports of each block
+ifeq ($(DESIGN),nlc_coder)
+VIEW_PORT_TABLE := flow/port_table.tsv
+VIEW_SKY130_REPORTS := build/sky130
+TIMING_MODEL_OUT := build/checks/timing_model
+else
+VIEW_PORT_TABLE := $(FLOW)/port_table.tsv
+VIEW_SKY130_REPORTS := build/sky130/$(DESIGN)
+TIMING_MODEL_OUT := build/checks/$(DESIGN)/timing_model
+endif
+
+views: $(BUILD)/6_final.odb $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_SCAN_REPORT) build/sky130/$(DESIGN).v
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	@for mode in $(VIEW_MODES); do \
 		for corner in $(VIEW_CORNERS); do \
 			start=$$(date +%s); \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_PARASITICS=$(VIEW_PARASITICS) \
-				openroad -no_init -exit -threads $(VIEW_THREADS) flow/nlc_coder/views.tcl \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_PARASITICS=$(VIEW_PARASITICS) FLOW_SETUP=$(FLOW)/setup.tcl \
+				openroad -no_init -exit -threads $(VIEW_THREADS) $(SHARED)/views.tcl \
 				> $(VIEWS)/logs/views_$${mode}_$$corner.log 2>&1 \
 				|| { tail -n 20 $(VIEWS)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 			echo "views $$mode $$corner $$(( $$(date +%s) - start )) s"; \
@@ -39,15 +50,15 @@ views: $(BUILD)/6_final.odb $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_SCAN_REPORT) build/s
 	for corner in $(VIEW_CORNERS); do \
 		cp $(VIEW_PARASITICS)/6_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef || exit 1; \
 	done
-	cp flow/port_table.tsv doc/port_table.rst $(VIEWS)/
+	cp $(VIEW_PORT_TABLE) doc/port_table.rst $(VIEWS)/
 
 # The summary names the cell library and its corner, and the SRAM library is
 # added from the synthesis script.
-	{ cat build/sky130/summary.rpt; echo; echo "libraries"; \
+	{ cat $(VIEW_SKY130_REPORTS)/summary.rpt; echo; echo "libraries"; \
 		sed -n 's/^set \(cell_lib\|sram_lib\) .*libs\.ref\//  /p' flow/sky130/synth.tcl; } \
 		> $(VIEWS)/$(DESIGN)_sky130_synthesis.rpt
 
-	$(VIEW_PYTHON) scripts/views_manifest.py $(VIEWS) $(BUILD)/6_final.odb \
+	$(VIEW_PYTHON) scripts/views_manifest.py $(VIEWS) $(BUILD)/6_final.odb --design $(DESIGN) \
 		--gds $(VIEW_GDS) --parasitics $(VIEW_PARASITICS)
 	@ls -l $(VIEWS)
 
@@ -55,10 +66,9 @@ views: $(BUILD)/6_final.odb $(VIEW_GDS) $(VIEW_SPEF) $(VIEW_SCAN_REPORT) build/s
 
 # Timing models against the flat block, and once against a doctored model,
 # which must fail
-TIMING_MODEL_OUT := build/checks/timing_model
-
 check-timing-model:
-	python3 scripts/check_timing_model.py --views $(VIEWS) --parasitics $(VIEW_PARASITICS) \
+	python3 scripts/check_timing_model.py --design $(DESIGN) --views $(VIEWS) --database $(BUILD)/6_final.odb \
+		--parasitics $(VIEW_PARASITICS) \
 		--out $(TIMING_MODEL_OUT) --label "database $(BUILD)/6_final.odb"
 
 check-timing-model-negative: $(TIMING_MODEL_OUT)/flat.json
@@ -67,7 +77,7 @@ check-timing-model-negative: $(TIMING_MODEL_OUT)/flat.json
 	cp $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_*.sdc $(VIEWS)/$(DESIGN)_*.lib $(TIMING_MODEL_OUT)/negative/views/
 	perl -0777 -pi -e 's/(pin\("pix_valid"\) \{.*?hold_rising;.*?values\(")([-0-9.]+)("\);.*?values\(")([-0-9.]+)/$$1.($$2+0.2).$$3.($$4+0.2)/se' \
 		$(TIMING_MODEL_OUT)/negative/views/$(DESIGN)_func_fast_1p32V_m40C.lib
-	status=0; python3 scripts/check_timing_model.py --views $(TIMING_MODEL_OUT)/negative/views \
+	status=0; python3 scripts/check_timing_model.py --design $(DESIGN) --views $(TIMING_MODEL_OUT)/negative/views \
 		--flat $(TIMING_MODEL_OUT)/flat.json --out $(TIMING_MODEL_OUT)/negative \
 		> $(TIMING_MODEL_OUT)/negative/result.log || status=$$?; \
 	tail -n 3 $(TIMING_MODEL_OUT)/negative/result.log; \

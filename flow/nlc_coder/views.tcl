@@ -1,5 +1,9 @@
-# nlc_coder hand-off views of the final database, one mode and corner a session
-source flow/nlc_coder/setup.tcl
+# Hand-off views of the final database, one mode and corner a session
+if {[info exists ::env(FLOW_SETUP)]} {
+    source $::env(FLOW_SETUP)
+} else {
+    source flow/nlc_coder/setup.tcl
+}
 source flow/lib/flow.tcl
 
 set role $::env(VIEW_CORNER)
