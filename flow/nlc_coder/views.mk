@@ -78,6 +78,7 @@ check-timing-model-negative: $(TIMING_MODEL_OUT)/flat.json
 	perl -0777 -pi -e 's/(pin\("pix_valid"\) \{.*?hold_rising;.*?values\(")([-0-9.]+)("\);.*?values\(")([-0-9.]+)/$$1.($$2+0.2).$$3.($$4+0.2)/se' \
 		$(TIMING_MODEL_OUT)/negative/views/$(DESIGN)_func_fast_1p32V_m40C.lib
 	status=0; python3 scripts/check_timing_model.py --design $(DESIGN) --views $(TIMING_MODEL_OUT)/negative/views \
+		--database $(BUILD)/6_final.odb \
 		--flat $(TIMING_MODEL_OUT)/flat.json --out $(TIMING_MODEL_OUT)/negative \
 		> $(TIMING_MODEL_OUT)/negative/result.log || status=$$?; \
 	tail -n 3 $(TIMING_MODEL_OUT)/negative/result.log; \
