@@ -37,3 +37,11 @@ nlc_coder_l3 eco-1,7318e21,yes,ECO routed (clk_core trunk cut open; not used),,,
 nlc_coder_l3 eco-2 final,c4079d5,no,GDS (extracted; after ECO),0.197,0.000,0.094,0,0 (router),,route-l3-1.rst
 nlc_coder_l3 signoff-l3-0 (ECO=0; stopped before DRC),c4079d5,no,GDS (sign-off extraction; no ECO),0.179,0.000,-0.115,0,,,signoff-l3-1.rst
 nlc_coder_l3 signoff-l3-1,c4079d5,no,GDS (sign-off extraction; after ECO),0.197,0.000,0.094,0,0,3418611,signoff-l3-1.rst
+route-5 place,d0c7d0a,no,placement,-0.303,-1.433,,,,2575184,signoff-6.rst
+route-5 tree,d0c7d0a,no,clock tree,0.320,0.000,0.150,,,2689314,signoff-6.rst
+route-5 routed,d0c7d0a,no,routed (extracted; before ECO),0.210,0.000,-0.005,,0 (router),,signoff-6.rst
+route-5 final,d0c7d0a,no,GDS (extracted; after ECO),0.212,0.000,0.101,0,0 (router),2691446,signoff-6.rst
+signoff-6,ebcc1e0,no,GDS (sign-off extraction),0.212,0.000,0.038,0,0,2691446,signoff-6.rst
+signoff-7 (release),ebcc1e0,no,GDS (sign-off extraction; release bars),0.212,0.000,0.038,0,0,2691446,signoff-7.rst
+nlc_coder_l3 signoff-l3-2,ebcc1e0,no,GDS (sign-off extraction; after ECO),0.197,0.000,0.041,0,0,3418611,signoff-l3-2.rst
+nlc_coder_l3 signoff-l3-3 (release),ebcc1e0,no,GDS (sign-off extraction; release bars),0.197,0.000,0.041,0,0,3418611,signoff-l3-3.rst
