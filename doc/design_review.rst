@@ -63,24 +63,25 @@ the same review, with the records of the signed-off two-lane block.
 failing case                                     severity fix                                              covered by
 ================================================ ======== ================================================ ==========================================
 D1. Lane 2 is never simulated: the cases come    serious  The lane count is an argument of the case        the derivative's bench (tests/cases/l3,
-from the model at two lanes, so at three lanes            generator, the model's tests and the bench,      ``NLC_CODER_L3``) in CI and in
-a line that takes lane 2 mismatches, or passes            and the derivative has its own case set in       ``make signoff``, with its coverage and
-without lane 2 ever chosen or copied from and             which every lane is chosen and is a copy         mutants (runs/mutants-l3-1.rst)
-region 2 never the previous line.                         source and the previous line visits all four
+from the model at two lanes, so at three lanes            generator, the model's tests and the bench,      ``NLC_CODER_L3``) in CI, with coverage and
+a line that takes lane 2 mismatches, or passes            and the derivative has its own case set in       mutants (runs/mutants-l3-1.rst); at
+without lane 2 ever chosen or copied from and             which every lane is chosen and is a copy         release 2.0, bench, coverage, mutants and
+region 2 never the previous line.                         source and the previous line visits all four     gatesim in signoff-l3-2 and signoff-l3-3
                                                           regions.
 D2. A lane region between the read data and the  serious  Each lane's region holds the whole lane, as      runs/placement-l3-1.rst: placement and
 write data covers half the loop. Stage 0                  wide as its banks and bounded by their pin       the tree stage judged against
 drifting 1 mm from lane 2's banks costs about             keep-outs (784.5 x 492.9 um), with the bank      ``nlc_coder``'s -0.303 and +0.320 ns
 0.5 ns against +0.212 ns of loop slack.                   read registers under their pins.                 (placement missed it at -1.363 ns); loop
-                                                                                                           slack +0.197 ns in runs/signoff-l3-1.rst
+                                                                                                           slack +0.197 ns at release 2.0
+                                                                                                           (runs/signoff-l3-2.rst)
 D3. The clock budget counted only the extra      serious  Fewer and stronger tree levels (buf_8 and        runs/cts-l3-1.rst (estimate at the
 width: at 0.53 ns a millimetre the same tree              buf_16, 600 um apart) and a trunk of buf_16      placed stage, by kind of sink) and the
 gives about 2.6 ns against 2.7 ns, with 20%               from the pin to the root, both under a rule      insertion script on the routed database
-more sinks.                                               of double width and spacing. The tree stage      (runs/signoff-l3-1.rst, 2.273 ns latest)
-                                                          stops above 2.5 ns on the placed database.
-D4. The derivative's cell ceiling was loosened   serious  The derivative's limits keep 64,000 cells, and   the size check of the derivative's
-to 88,000, where the 32,000 estimate was made             its outline comes from the frozen RTL's own      sign-off run (runs/sizing-l3.rst)
-for three lanes.                                          three-lane synthesis (45,051 cells).
+more sinks.                                               of double width and spacing. The tree stage      at release 2.0 (runs/signoff-l3-2.rst,
+                                                          stops above 2.5 ns on the placed database.       2.273 ns latest)
+D4. The derivative's cell ceiling was loosened   serious  The derivative's limits keep 64,000 cells, and   the size check at release 2.0, 45,048
+to 88,000, where the 32,000 estimate was made             its outline comes from the frozen RTL's own      cells in signoff-l3-2 and signoff-l3-3
+for three lanes.                                          three-lane synthesis (45,051 cells).             (runs/sizing-l3.rst)
 ================================================ ======== ================================================ ==========================================
 
 Corrected in the plan without a failing case: Metal5 runs east to west over

@@ -1,24 +1,68 @@
 Integration notes
 =================
 
-``nlc_coder`` is one flat hard block, and the processor carries twelve of
-them, one for each focal-plane tap. Each is placed and powered like any other
-macro. These notes give what the chip level needs from the block and what
-the block expects of the chip.
+The coder is delivered as two flat hard blocks from the same RTL, and the
+processor carries twelve of them, one for each focal-plane tap. Each is
+placed and powered like any other macro. ``nlc_coder_l3`` has the three
+lanes and nine SRAM macros that the requirements plan. ``nlc_coder`` has
+two lanes and seven macros and is smaller and cooler. Both have exactly the
+same ports, modes, clocks, port budgets, resets and register map, so a chip
+can take either without a change to its logic or software. The outline, the
+pin positions and the clock arrival differ. These notes
+give what the chip level needs from each block and what the blocks expect
+of the chip. Where a section gives one figure, it holds for both.
 
-Figures are labelled with the run that measured them. The hand-off
-database is route-4 (runs/route-4.rst, flow of commit d9882d7), signed off
-by signoff-4 (runs/signoff-4.rst, SIGNOFF PASS), and the views and their
-checks were built from it at commit 4c5fb39. Both are refreshed by ``make signoff
-views check-timing-model`` from a later database.
+Figures are labelled with the run that measured them. ``nlc_coder``'s
+hand-off database is route-5 (runs/signoff-6.rst), rebuilt from synthesis
+in a clean build folder with stage inputs equal to route-4's and to the
+release commit's, and signed off by signoff-6. Every stage of route-5 gave
+route-4's figures. ``nlc_coder_l3``'s is the database of route-l3-1 after its
+timing ECO (runs/route-l3-1.rst), signed off by signoff-l3-2
+(runs/signoff-l3-2.rst). The views and their checks were built from these
+databases at the release commit. ``make DESIGN=... signoff views
+check-timing-model`` refreshes them from a later database.
+
+Choosing a block
+----------------
+
+=========================================== ============================= =============================
+figure                                      ``nlc_coder``                 ``nlc_coder_l3``
+=========================================== ============================= =============================
+candidate lanes (bounds coded a line)       2                             3
+SRAM macros                                 7                             9
+logic cells (size check)                    34,295                        45,048
+block outline (um)                          2,759.04 x 1,848.42           3,110.40 x 2,082.78
+block area                                  5.100 mm2                     6.478 mm2
+power on the workload, typical              70.2 mW                       99.7 mW
+supply current at 1.20 V                    58.5 mA                       83.1 mA
+``clk_core`` insertion, slow (min to max)   1.537 to 2.290 ns             1.657 to 2.273 ns
+mean ``clk_core`` arrival, slow             2.033 ns                      1.848 ns
+smallest setup margin (slow, func)          +0.212 ns                     +0.197 ns
+smallest hold margin (fast, shift)          +0.038 ns                     +0.041 ns
+smallest hold margin (fast, func)           +0.101 ns                     +0.094 ns
+longest scan chain                          963 flip-flops                1,148 flip-flops
+throughput                                  a line every 2,816 cycles     a line every 2,816 cycles
+sign-off runs                               signoff-6, signoff-7          signoff-l3-2, signoff-l3-3
+=========================================== ============================= =============================
+
+Both code one sample per core cycle and deliver the same stream format.
+The third lane gives the rate controller a third bound to choose from on
+every line, so the coded size follows the line budget in finer steps. It
+costs 42% more power and 27% more area. Insertion delays count registers
+and SRAM clock pins, from the clock edge at the pin with its
+``sg13g2_buf_4`` driver and 5% OCV.
 
 Views
 -----
 
 ``make views`` writes the hand-off set into build/nlc_coder/views from the
-final database (build/nlc_coder/6_final.odb). Every file, with its sha256,
-is listed in ``manifest.txt`` beside the commit that built it and whether
-the tree had uncommitted changes.
+final database (build/nlc_coder/6_final.odb), and ``make DESIGN=nlc_coder_l3
+views`` writes the derivative's into build/nlc_coder_l3/views. Every file,
+with its sha256, is listed in ``manifest.txt`` beside the commit that built
+it and whether the tree had uncommitted changes. The table names
+``nlc_coder``'s files; the derivative's carry its own name in the same
+places (``nlc_coder_l3.gds`` and so on), and its GDS top cell and netlist
+top module are ``nlc_coder_l3``, so both blocks can sit in one library.
 
 =================================== ============================================================
 file                                content
@@ -60,9 +104,9 @@ reads the result back.
 Outline and pins
 ----------------
 
-The block is 2,759.04 x 1,848.42 um, a rectangle with its origin at the
-lower left corner. Signal pins sit on three edges, facing the logic they
-serve:
+``nlc_coder`` is 2,759.04 x 1,848.42 um, a rectangle with its origin at
+the lower left corner. Signal pins sit on three edges, facing the logic
+they serve:
 
 ======= ======= ======= ========================= =================================================
 edge    pins    layer   extent (um)               ports
@@ -73,7 +117,20 @@ south   107     Metal2  x = 399.84 to 2,063.52    ``clk_fabric``, AHB-Lite, ``st
 north   0
 ======= ======= ======= ========================= =================================================
 
-Pin centres lie on multiples of 0.48 um in x and 0.42 um in y from the
+``nlc_coder_l3`` is 3,110.40 x 2,082.78 um, with its pins on the same
+edges and layers, in the same order, but placed for its own floorplan
+(pin centres, from its abstract):
+
+======= ======= ======= ========================= =================================================
+edge    pins    layer   extent (um)               ports
+======= ======= ======= ========================= =================================================
+west    18      Metal3  y = 1,278.06 to 1,685.46  ``clk_core``, ``rst_core_n``, pixel port
+east    36      Metal3  y = 1,580.46 to 1,663.62  ``clk_dl``, ``rst_dl_n``, downlink port
+south   107     Metal2  x = 194.40 to 2,510.88    ``clk_fabric``, AHB-Lite, ``sts_irq``, scan
+north   0
+======= ======= ======= ========================= =================================================
+
+In both blocks, pin centres lie on multiples of 0.48 um in x and 0.42 um in y from the
 origin, and the outline is a whole number of both. With its origin on the
 chip's track grid, every pin stays on a track in each of the four allowed
 orientations.
@@ -81,7 +138,7 @@ orientations.
 Orientation
 -----------
 
-The block's power pins are vertical TopMetal1 stripes, which the chip's
+The orientations apply to both blocks. The power pins are vertical TopMetal1 stripes, which the chip's
 horizontal TopMetal2 straps must cross, so the block is never rotated by 90
 degrees. Mirroring keeps the stripes vertical and moves the pin edges:
 
@@ -102,7 +159,7 @@ pin order.
 Halos and keep-outs
 -------------------
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, so chip
+Both blocks are alike here. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so chip
 signals cross the block only on TopMetal2. The block's own cells stop 10 um
 inside its edge. We suggest the halos that the block keeps around its own
 SRAMs, 10 um on the edge without pins and 20 um on the pin edges, which
@@ -114,8 +171,9 @@ Power
 -----
 
 VDD and VSS are TopMetal1 stripes, 2.2 um wide at a 75.6 um pitch over the
-full height of the block (36 VDD and 37 VSS), and these stripes are its
-supply pins. TopMetal2 carries nothing of the block and is left to the chip,
+full height of the block, and these stripes are its supply pins. In
+``nlc_coder`` there are 36 VDD and 37 VSS stripes, in ``nlc_coder_l3`` 41 of
+each. TopMetal2 carries nothing of the block and is left to the chip,
 whose straps join the stripes from above with TopVia2. The SRAMs' array
 supply is joined to VDD inside the block.
 
@@ -123,18 +181,21 @@ The static IR-drop limit of 3% per rail covers the block and the chip
 together, since their drops add. Sign-off measured the block's share with
 every TopMetal1 pin shape held at the supply:
 
-=============================== ====================== ======================
-figure                          value                  run
-=============================== ====================== ======================
-worst rail, block only          0.13% (1.58 mV)        signoff-4
-power on the workload           70.2 mW per block      signoff-4
-left to the chip's grid         2.87% (34.4 mV)        3% less the block's share
-=============================== ====================== ======================
+=============================== ====================== ====================== ================================
+figure                          ``nlc_coder``          ``nlc_coder_l3``       run
+=============================== ====================== ====================== ================================
+worst rail, block only          0.13% (1.58 mV)        0.17% (2.08 mV)        signoff-6, signoff-l3-2
+power on the workload           70.2 mW                99.7 mW                signoff-6, signoff-l3-2
+supply current on the workload  58.5 mA                83.1 mA                power at 1.20 V
+twelve blocks                   0.84 W                 1.20 W                 twelve times the above
+left to the chip's grid         2.87% (34.4 mV)        2.83% (33.9 mV)        3% of 1.20 V less the block's
+=============================== ====================== ====================== ================================
 
-The chip's drop is counted to the block's stripes, including the drop along
-each stripe between two TopMetal2 straps, so every stripe must be crossed
-and the straps must be close enough along it. The twelve blocks draw about
-0.84 W together on that workload (typical corner).
+Power and drop are at the typical corner (1.20 V, 25 C) with the activity
+of the sustained workload. The chip's drop is counted to the block's
+stripes, including the drop along each stripe between two TopMetal2 straps,
+so every stripe must be crossed and the straps must be close enough along
+it.
 
 Clocks and insertion delay
 --------------------------
@@ -153,14 +214,35 @@ the block is synchronized, so the chip needs no constraint between them.
 The tap deserializer's clock must arrive as late as the block's registers,
 because the pixel port budgets count from the mean ``clk_core`` arrival at
 the registers. The limit is 2.7 ns at the slow corner to every register and
-SRAM clock pin. The project's insertion script measured 1.537 to 2.290 ns,
-mean 2.033 ns, at the slow corner with its extracted parasitics (route-4,
-the release database), with the 110 pixel-port registers spread over
-0.189 ns and none farther than 0.095 ns from their mean. At all three
-corners, over all 5,780 ``clk_core`` sinks, from the clock edge at the pin
-(min / mean / max, ns):
+SRAM clock pin. The project's insertion script measures each kind of sink
+at the slow corner on the final database with its extracted parasitics,
+5% OCV and the ``sg13g2_buf_4`` driver at the pin (min / mean / max, ns):
 
-.. table:: clk_core insertion delay, route-4 database
+======================= ============================= ===============================
+sinks                   ``nlc_coder`` (signoff-6)     ``nlc_coder_l3`` (signoff-l3-2)
+======================= ============================= ===============================
+SRAM clock pins         1.537 / 1.908 / 2.093 (7)     1.732 / 1.879 / 2.163 (9)
+clock gates             1.306 / 1.402 / 1.585 (88)    0.902 / 1.235 / 1.442 (93)
+gated registers         1.930 / 2.073 / 2.290 (3,355) 1.657 / 1.850 / 2.037 (3,606)
+ungated registers       1.920 / 1.977 / 2.226 (2,308) 1.784 / 1.845 / 2.273 (3,167)
+pixel-port registers    1.938 / 1.995 / 2.127 (110)   1.793 / 1.845 / 1.972 (110)
+registers and SRAM pins 1.537 / 2.033 / 2.290 (5,780) 1.657 / 1.848 / 2.273 (6,892)
+======================= ============================= ===============================
+
+The counts are in parentheses. The deserializer is matched to the
+pixel-port registers, whose spread is 0.189 ns in ``nlc_coder`` (none
+farther than 0.095 ns from their mean) and 0.178 ns in ``nlc_coder_l3``
+(none farther than 0.124 ns). The derivative's tree has fewer and stronger
+levels, so its mean arrival is 0.185 ns earlier than ``nlc_coder``'s. A
+chip that changes from one block to the other must move its deserializer's
+clock by that much.
+
+At all three corners, over the ``clk_core`` registers and SRAM clock pins,
+from the clock edge at the pin (min / mean / max, ns, from
+``make check-timing-model``; the minimum is the early arrival, derated by
+OCV where the column says so):
+
+.. table:: clk_core insertion delay, nlc_coder, route-5 database
 
    ======= ===================== ===================== ===========================
    corner  ideal edge, no OCV    5% OCV                5% OCV, sg13g2_buf_4 driver
@@ -170,6 +252,16 @@ corners, over all 5,780 ``clk_core`` sinks, from the clock edge at the pin
    fast    0.668 / 0.856 / 1.023 0.634 / 0.899 / 1.074 0.676 / 0.945 / 1.120
    ======= ===================== ===================== ===========================
 
+.. table:: clk_core insertion delay, nlc_coder_l3, route-l3-1 database after its ECO
+
+   ======= ===================== ===================== ===========================
+   corner  ideal edge, no OCV    5% OCV                5% OCV, sg13g2_buf_4 driver
+   ======= ===================== ===================== ===========================
+   slow    1.524 / 1.706 / 2.111 1.448 / 1.791 / 2.216 1.499 / 1.848 / 2.273
+   typical 1.022 / 1.147 / 1.477 0.971 / 1.204 / 1.551 1.002 / 1.238 / 1.584
+   fast    0.725 / 0.822 / 1.103 0.689 / 0.863 / 1.158 0.707 / 0.883 / 1.178
+   ======= ===================== ===================== ===========================
+
 The last column is the block's own constraint, with the pin driven by an
 ``sg13g2_buf_4``. The first is what the timing models state as their clock
 tree path.
@@ -177,8 +269,8 @@ tree path.
 Port budgets
 ------------
 
-The block is closed against these budgets, counted from the mean clock
-arrival at its registers. The chip must meet the same figures from the
+Both blocks are closed against these budgets, counted from the mean clock
+arrival at their registers. The chip must meet the same figures from the
 other side. An input must arrive at the pin no later than its input delay
 after the clock edge at the block's registers, and must not change before
 that edge.
@@ -203,7 +295,7 @@ bus does, because it is timed as a synchronous input.
 Resets
 ------
 
-Each reset may be applied alone, with the effects below, and the
+The two blocks behave alike. Each reset may be applied alone, with the effects below, and the
 specification sets no order of release. At power-up all three are held low
 until the clocks run, because ``rst_core_n`` and ``rst_dl_n`` are released
 through two-flop synchronizers on their own clocks. The block then codes nothing until software has
@@ -235,17 +327,26 @@ Scan
 In shift, ``scan_en`` and ``scan_mode`` are 1, the resets are held
 inactive and all three clock ports carry the same 25 MHz test clock.
 Every chain stays inside one clock domain, so no lockup latch is needed,
-and none is inverted between its ports. ``nlc_coder_scan_chains.txt``
-lists each chain's flip-flops in shift order.
+and none is inverted between its ports. ``nlc_coder_scan_chains.txt`` and
+``nlc_coder_l3_scan_chains.txt`` list each chain's flip-flops in shift
+order.
 
-======== ============ ========= ==============
-chain    clock        length    ports
-======== ============ ========= ==============
-0 to 4   clk_core     962       ``scan_in[0]`` to ``scan_in[4]``
-5        clk_core     963       ``scan_in[5]``
-6        clk_fabric   166       ``scan_in[6]``
-7        clk_dl       146       ``scan_in[7]``
-======== ============ ========= ==============
+======== ============ ================= ==================== ==============
+chain    clock        ``nlc_coder``     ``nlc_coder_l3``     ports
+======== ============ ================= ==================== ==============
+0 to 4   clk_core     962 each          1,147 each           ``scan_in[0]`` to ``scan_in[4]``
+5        clk_core     963               1,148                ``scan_in[5]``
+6        clk_fabric   166               169                  ``scan_in[6]``
+7        clk_dl       146               146                  ``scan_in[7]``
+all      .            6,085             7,198
+======== ============ ================= ==================== ==============
+
+A full load or unload takes as many shift cycles as the longest chain, 963
+in ``nlc_coder`` and 1,148 in ``nlc_coder_l3``, which is 38.5 and 45.9 us at
+25 MHz. Inside both blocks, shift closes with 6 ns or more of setup margin
+at the slow corner but little hold margin at the fast corner (+0.038 ns and
++0.041 ns), because the timing ECO repairs hold with the functional
+constraints only.
 
 Each ``scan_out[n]`` belongs to ``scan_in[n]``. The SRAMs' built-in
 self-test pins are tied inactive inside the block.
@@ -253,9 +354,10 @@ self-test pins are tied inactive inside the block.
 Metal fill and density
 ----------------------
 
-The block is delivered without metal or active fill. Its rows hold filler
-cells, but nothing else was added, and no density check was run at block
-level (signoff-4's DRC ran the main and extra rules without density). The
+Both blocks are delivered without metal or active fill. Their rows hold
+filler cells, but nothing else was added, and no density check was run at
+block level (the DRC of signoff-6 and signoff-l3-2 ran the main and extra
+rules without density). The
 chip's fill step must cover the block area, and the density rules are met
 and checked at the chip level.
 
@@ -272,7 +374,12 @@ hold, latest clock-to-output or the clock tree path.
 ``make check-timing-model-negative`` adds 0.2 ns to one hold figure of a copy
 of the fast model and must fail.
 
-.. table:: Port timing in ns, route-4 database
+The check ran for both blocks at the release commit, with 147 figures
+compared for each: ``nlc_coder`` on route-5 (every figure within 10 ps and equal to route-4's) and
+``nlc_coder_l3`` on its signed-off database (every figure within 10 ps,
+runs/views-l3-1.rst). The negative check failed as it must for both.
+
+.. table:: Port timing in ns, nlc_coder, route-5 database
 
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
    mode  interface port           figure        slow flat slow model slow OCV typical flat typical model typical OCV fast flat fast model fast OCV
@@ -341,11 +448,81 @@ of the fast model and must fail.
    shift scan      scan_out[7]    output min    2.026     2.026      1.925    1.312        1.312         1.246       0.909     0.908      0.863
    ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
 
+.. table:: Port timing in ns, nlc_coder_l3, route-l3-1 database after its ECO
+
+   ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
+   mode  interface port           figure        slow flat slow model slow OCV typical flat typical model typical OCV fast flat fast model fast OCV
+   ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
+   func  pixel     pix_valid      setup         1.988     1.988      2.240    1.078        1.078         1.235       0.577     0.577      0.680
+   func  pixel     pix_valid      hold          0.611     0.611      0.736    0.456        0.456         0.537       0.371     0.371      0.427
+   func  pixel     pix_data[0]    setup         -0.709    -0.709     -0.593   -0.529       -0.529        -0.454      -0.411    -0.411     -0.359
+   func  pixel     pix_data[0]    hold          0.838     0.838      0.952    0.595        0.595         0.669       0.454     0.454      0.505
+   func  pixel     pix_data[11]   setup         -0.802    -0.802     -0.691   -0.579       -0.579        -0.507      -0.449    -0.449     -0.398
+   func  pixel     pix_data[11]   hold          0.923     0.923      1.033    0.644        0.644         0.716       0.488     0.488      0.538
+   func  pixel     pix_eol        setup         1.458     1.458      1.684    0.744        0.744         0.884       0.374     0.374      0.467
+   func  pixel     pix_eol        hold          0.654     0.654      0.774    0.480        0.480         0.558       0.377     0.377      0.432
+   func  pixel     pix_eof        setup         1.292     1.292      1.509    0.655        0.655         0.791       0.323     0.323      0.413
+   func  pixel     pix_eof        hold          0.820     0.820      0.933    0.568        0.568         0.642       0.428     0.428      0.480
+   func  pixel     pix_ready      output max    3.127     3.127      3.284    1.973        1.972         2.071       1.318     1.318      1.384
+   func  pixel     pix_ready      output min    2.965     2.965      2.817    1.863        1.863         1.770       1.262     1.261      1.198
+   func  downlink  dl_ready       setup         2.046     2.046      2.184    1.204        1.204         1.289       0.740     0.740      0.794
+   func  downlink  dl_ready       hold          -0.121    -0.121     -0.072   -0.045       -0.045        -0.014      -0.011    -0.011     0.011
+   func  downlink  dl_valid       output max    1.448     1.448      1.521    0.910        0.909         0.956       0.609     0.608      0.639
+   func  downlink  dl_valid       output min    1.356     1.355      1.288    0.847        0.846         0.805       0.572     0.571      0.543
+   func  downlink  dl_data[0]     output max    1.197     1.197      1.257    0.754        0.753         0.791       0.506     0.506      0.532
+   func  downlink  dl_data[0]     output min    1.147     1.147      1.090    0.723        0.723         0.687       0.486     0.486      0.462
+   func  downlink  dl_data[31]    output max    1.211     1.210      1.272    0.769        0.769         0.808       0.523     0.522      0.549
+   func  downlink  dl_data[31]    output min    1.161     1.161      1.103    0.739        0.738         0.702       0.503     0.502      0.477
+   func  AHB       ahb_hsel       setup         0.790     0.790      0.891    0.460        0.460         0.524       0.284     0.284      0.328
+   func  AHB       ahb_hsel       hold          0.152     0.152      0.210    0.113        0.113         0.150       0.105     0.105      0.131
+   func  AHB       ahb_haddr[2]   setup         0.449     0.449      0.531    0.252        0.252         0.304       0.149     0.149      0.186
+   func  AHB       ahb_haddr[2]   hold          -0.313    -0.313     -0.232   -0.178       -0.178        -0.126      -0.093    -0.093     -0.057
+   func  AHB       ahb_htrans[1]  setup         0.795     0.795      0.896    0.462        0.462         0.526       0.285     0.285      0.329
+   func  AHB       ahb_htrans[1]  hold          0.148     0.148      0.206    0.111        0.111         0.148       0.105     0.105      0.131
+   func  AHB       ahb_hwrite     setup         1.140     1.140      1.258    0.686        0.686         0.761       0.442     0.442      0.494
+   func  AHB       ahb_hwrite     hold          -0.966    -0.966     -0.852   -0.580       -0.580        -0.508      -0.359    -0.359     -0.310
+   func  AHB       ahb_hwdata[0]  setup         1.110     1.110      1.224    0.645        0.645         0.716       0.377     0.377      0.424
+   func  AHB       ahb_hwdata[0]  hold          -0.233    -0.233     -0.161   -0.128       -0.128        -0.082      -0.070    -0.070     -0.039
+   func  AHB       ahb_hready     setup         1.936     1.936      2.092    1.147        1.147         1.243       0.724     0.724      0.788
+   func  AHB       ahb_hready     hold          -0.565    -0.565     -0.472   -0.324       -0.324        -0.266      -0.189    -0.189     -0.149
+   func  AHB       ahb_hresetn    setup         2.159     2.159      2.322    1.277        1.277         1.379       0.785     0.785      0.852
+   func  AHB       ahb_hresetn    hold          -0.443    -0.443     -0.356   -0.237       -0.237        -0.182      -0.129    -0.129     -0.091
+   func  AHB       ahb_hreadyout  output max    1.396     1.396      1.466    0.891        0.891         0.936       0.615     0.615      0.646
+   func  AHB       ahb_hreadyout  output min    1.363     1.362      1.294    0.869        0.868         0.825       0.601     0.601      0.571
+   func  AHB       ahb_hresp      output max    1.860     1.860      1.953    1.183        1.183         1.242       0.816     0.816      0.857
+   func  AHB       ahb_hresp      output min    1.853     1.853      1.760    1.178        1.178         1.119       0.813     0.813      0.772
+   func  AHB       ahb_hrdata[0]  output max    3.160     3.160      3.318    1.944        1.944         2.041       1.269     1.269      1.332
+   func  AHB       ahb_hrdata[0]  output min    1.555     3.069      1.477    0.981        1.879         0.932       0.670     1.231      0.636
+   func  AHB       ahb_hrdata[15] output max    3.020     3.019      3.171    1.869        1.868         1.963       1.223     1.222      1.285
+   func  AHB       ahb_hrdata[15] output min    1.491     2.600      1.417    0.942        1.608         0.895       0.633     1.065      0.601
+   func  status    sts_irq        output max    1.316     1.316      1.382    0.838        0.837         0.880       0.579     0.578      0.608
+   func  status    sts_irq        output min    1.285     1.284      1.221    0.820        0.820         0.779       0.567     0.566      0.538
+   func  clock     clk_core       insertion min 1.524     1.524      1.448    1.022        1.022         0.971       0.725     0.725      0.689
+   func  clock     clk_core       insertion max 2.111     2.111      2.216    1.477        1.477         1.551       1.103     1.103      1.158
+   shift scan      scan_in[0]     setup         -1.106    -1.106     -1.008   -0.795       -0.795        -0.729      -0.598    -0.598     -0.551
+   shift scan      scan_in[0]     hold          1.241     1.241      1.339    0.866        0.866         0.930       0.648     0.648      0.695
+   shift scan      scan_in[5]     setup         -0.432    -0.432     -0.313   -0.315       -0.315        -0.236      -0.228    -0.228     -0.171
+   shift scan      scan_in[5]     hold          0.613     0.613      0.728    0.405        0.405         0.482       0.290     0.290      0.345
+   shift scan      scan_in[6]     setup         -0.227    -0.227     -0.178   -0.176       -0.176        -0.146      -0.145    -0.145     -0.123
+   shift scan      scan_in[6]     hold          0.350     0.350      0.398    0.242        0.242         0.273       0.194     0.194      0.215
+   shift scan      scan_in[7]     setup         1.023     1.023      1.105    0.623        0.623         0.675       0.414     0.414      0.451
+   shift scan      scan_in[7]     hold          -0.820    -0.820     -0.744   -0.520       -0.520        -0.470      -0.348    -0.348     -0.313
+   shift scan      scan_out[0]    output max    2.766     2.765      2.904    1.784        1.784         1.873       1.216     1.216      1.277
+   shift scan      scan_out[0]    output min    2.645     2.644      2.513    1.703        1.703         1.618       1.173     1.172      1.114
+   shift scan      scan_out[5]    output max    3.695     3.694      3.879    2.376        2.376         2.495       1.621     1.621      1.703
+   shift scan      scan_out[5]    output min    3.517     3.517      3.341    2.254        2.253         2.141       1.549     1.549      1.472
+   shift scan      scan_out[6]    output max    1.913     1.912      2.008    1.181        1.181         1.240       0.778     0.777      0.817
+   shift scan      scan_out[6]    output min    1.775     1.775      1.687    1.090        1.090         1.036       0.727     0.727      0.691
+   shift scan      scan_out[7]    output max    2.127     2.127      2.234    1.361        1.360         1.429       0.936     0.936      0.983
+   shift scan      scan_out[7]    output min    2.045     2.045      1.943    1.312        1.312         1.247       0.906     0.906      0.861
+   ===== ========= ============== ============= ========= ========== ======== ============ ============= =========== ========= ========== ========
+
 *flat* is the flat block without derates, which is what
 write_timing_model describes. *OCV* is the flat block with the block's 5%
 derates, as the block's sign-off times it. Output min is the earliest
 output change, which is shown but not compared (see below). The check
-writes this table to build/checks/timing_model/table.rst, from which it is
+writes these tables to build/checks/timing_model/table.rst and
+build/checks/nlc_coder_l3/timing_model/table.rst, from which they are
 refreshed here.
 
 Known limits of the views
@@ -354,20 +531,25 @@ Known limits of the views
 * The models have no OCV derates. The chip's 5% derate on cell delays
   restores the clock-to-output figure, but setup and hold at the inputs
   grow by up to the difference between the *OCV* and *flat* columns above
-  (0.31 ns setup at ``pix_valid``, slow), which the chip must add as margin
-  or take from a flat run.
+  (0.31 ns setup at ``pix_valid``, slow, in ``nlc_coder`` and 0.25 ns in
+  ``nlc_coder_l3``), which the chip must add as margin or take from a flat
+  run.
 * Each output has one clock-to-output arc, the latest path. Where an output
-  has a shorter path too, the model overstates its earliest change, by
-  1.63 ns at ``ahb_hrdata[0]`` and 1.01 ns at ``ahb_hrdata[15]`` at the
-  slow corner, which is optimistic for hold at the receiving register. For hold at such outputs, time the block
-  flat with its netlist and SPEF.
+  has a shorter path too, the model overstates its earliest change, at
+  the slow corner by 1.63 ns at ``ahb_hrdata[0]`` and 1.01 ns at
+  ``ahb_hrdata[15]`` in ``nlc_coder``, and by 1.51 and 1.11 ns in
+  ``nlc_coder_l3``. That is optimistic for hold at the receiving register,
+  so time the block flat with its netlist and SPEF for hold at such
+  outputs.
 * Setup and hold are single values for an ideal input edge. The input
   slew at the block's pins is not modelled, and neither is the clock
-  driver, which adds about 0.2 ns to the insertion at the slow corner.
+  driver, which adds 0.16 ns to the mean insertion at the slow corner in
+  ``nlc_coder`` and 0.06 ns in ``nlc_coder_l3``, whose clock root is a
+  stronger buffer.
 * The functional models have no scan arcs, and the shift models have no
   functional arcs, because each mode's case analysis removes them.
 * The abstract carries each pin's gate area, diffusion area and the metal
   and cut area of its net inside the block. It carries no cumulative ratio
-  reached inside the block. The 13 unread inputs (``ahb_htrans[0]``,
+  reached inside the block. In both blocks the 13 unread inputs (``ahb_htrans[0]``,
   ``ahb_hwdata[31:20]``) have no gate behind them.
 * The GDS has no metal or active fill and no seal ring.

@@ -1,141 +1,153 @@
 # Seine-NLC coder
 
-Seine-NLC is the four-band near-lossless JPEG-LS coder of one focal-plane tap
-in a remote-sensing downlink processor. It takes one 12-bit sample per cycle
-at 103 MHz, codes every sample in two candidate lanes at different
-near-lossless bounds, lets a rate controller pick one lane before each line,
-and sends that lane's codes as 32-bit words behind a line header through a
-two-port FIFO into the 80 MHz downlink clock. An AHB-Lite slave on the 50 MHz
-fabric clock holds the settings and status. The block is `nlc_coder`,
-closed flat on IHP SG13G2 with Metal1 to TopMetal1; the same RTL is
-synthesized for sky130 only as a reference. A second block from the same
-RTL, `nlc_coder_l3`, has the three lanes and nine SRAMs of the plan (see
-"Three-lane derivative" below).
+Seine-NLC is the four-band near-lossless JPEG-LS coder of one focal-plane
+tap in a remote-sensing downlink processor. It takes one 12-bit sample per
+cycle at 103 MHz, codes every sample in several candidate lanes at
+different near-lossless bounds, lets a rate controller pick one lane before
+each line, and sends that lane's codes as 32-bit words behind a line header
+through a two-port FIFO into the 80 MHz downlink clock. An AHB-Lite slave on
+the 50 MHz fabric clock holds the settings and status. The same RTL is
+closed flat on IHP SG13G2 with Metal1 to TopMetal1 as two blocks with
+identical ports, and is synthesized for sky130 only as a reference:
 
-![routed nlc_coder](runs/nlc_coder_route.png)
+- `nlc_coder_l3` carries the configuration that the requirements plan:
+  three lanes and nine SRAM macros (see "The two blocks" below).
+- `nlc_coder` is the two-lane block with seven SRAM macros, released first
+  (1.0 and 1.1).
 
-The routed block of route-4 (flow of commit d9882d7), the database that
-signoff-4 signed off. Blue: the seven SRAM macros, the two lanes' context
-banks in the lower two tiers (bank O at the bottom, bank E above it) and
-the line banks A and B and the output FIFO on top. Orange: scan
-flip-flops. Grey: other logic cells. Green: buffers and inverters,
-including the clock tree and the repair and hold buffers. Wires, fill and
-the power grid are not drawn. The pixel port is on the west edge, the
-downlink port on the east edge, and the AHB, status and scan ports on the
-south edge.
+Release 2.0 hands off both, each signed off at the same commit (see
+"Release 2.0").
 
-**Status: signed off, release 1.1.** The RTL was frozen at commit 8a9c103.
-`make signoff` at commit 4c5fb39 (signoff-4) rebuilt the block from
-placement onward with the timing ECO and ended SIGNOFF PASS, with 29 checks
-passed and every one of the project's own checks passing. The release run
-`signoff run --release` at commit 1c43bfe (signoff-5, same design and flow)
-also ended SIGNOFF PASS. signoff/pending is empty. The smallest margins are
-setup +0.212 ns at the slow corner and hold +0.038 ns at the fast corner in
-shift mode.
+![routed nlc_coder_l3](runs/nlc_coder_l3_route.png)
+
+The routed `nlc_coder_l3`, the database of release 2.0 (route-l3-1 after its
+timing ECO, flow of commit c4079d5). Blue: the nine SRAM macros, the three
+lanes' bank O in the bottom tier and bank E in the middle tier, and the line
+banks A and B and the output FIFO in the top tier. Orange: scan flip-flops.
+Grey: other logic cells. Green: buffers and inverters, including the clock
+tree and the repair and hold buffers. Wires, fill and the power grid are not
+drawn. The pixel port is on the west edge, the downlink port on the east
+edge, and the AHB, status and scan ports on the south edge. The two-lane
+`nlc_coder` is drawn the same way in runs/nlc_coder_route.png.
+
+**Status: both blocks signed off, release 2.0.** At commit ebcc1e0, with a
+clean tree, `make signoff` ended SIGNOFF PASS with every one of the
+project's own checks passing for `nlc_coder_l3` (signoff-l3-2) and for
+`nlc_coder` (signoff-6, on a database rebuilt from synthesis), and
+`signoff run --release` ended SIGNOFF PASS for both (signoff-l3-3 and
+signoff-7). signoff/pending is empty. The RTL was frozen at commit 8a9c103.
+What stays open is listed under "Release 2.0".
 
 ## Targets and results
 
-Figures from signoff-4 are from `make signoff` at commit 4c5fb39, whose
-database the flow built at commit d9882d7 (route-4).
+Both blocks are measured against the same targets, except the cell count and
+outline, which each block's locked limits give. Every figure is from the
+release runs at commit ebcc1e0: signoff-l3-2 and signoff-6 (`make
+signoff`), whose figures signoff-l3-3 and signoff-7 (`signoff run
+--release`) repeated, unless the row names another run.
 
-| target | specification | measured | run, commit |
+| target | specification | `nlc_coder_l3` (3 lanes) | `nlc_coder` (2 lanes) |
 |---|---|---|---|
-| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | bench `test=workload` in signoff-4, 4c5fb39 |
-| function, RTL | bit-exact against the reference model | 15 of 15 bench items; coverage 99.9% of lines and 99.7% of branches; mutants 90% of all draws and 90% of control draws caught, 5 survivors explained in runs/mutants-1.rst | signoff-4, 4c5fb39 |
-| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes, stall_cycles 0 | signoff-4 (and scripts/sky130_workload), 4c5fb39 |
-| size | about 32,000 cells | 34,295 logic cells (36,718 with synthesis buffers), LANES 2, seven SRAM macros | signoff-4 `size`, 4c5fb39 |
-| setup, slow, 5% OCV | WNS >= 0 | +0.212 ns func (clk_core, lanes' four-cycle loop and the input stage's line number); shift +6.049 ns | signoff-4, 4c5fb39 |
-| hold, slow and fast | >= 0 | func +0.354 ns slow, +0.101 ns fast; shift +0.158 ns slow, +0.038 ns fast | signoff-4, 4c5fb39 |
-| slew, capacitance, fanout | kit and macro limits | no miss at any corner (19 of 19) | signoff-4, 4c5fb39 |
-| core insertion delay | <= 2.7 ns | 1.537 to 2.290 ns at slow, extracted; pixel-port registers within 0.189 ns | signoff-4 (scripts/insertion_delay.tcl), 4c5fb39 |
-| clock tree | | clock slew 65.5 ps, skew 0.352 ns, port skew 0.124 ns | signoff-4, 4c5fb39 |
-| utilization | 54% | 53.8% after routing ((843,602 um2 of cells + 1,847,844 um2 of macros) / 5,000,483 um2 of core) | signoff-4, 4c5fb39 |
-| outline | 3:2 rectangle | core 2,738.88 x 1,825.74 um (aspect 1.500), die 2,759.04 x 1,848.42 um | floorplan at 8a9c103; goals in signoff-4 |
-| edges, layers | as specified | placement check passes | signoff-4, 4c5fb39 |
-| static IR drop | <= 3% per rail | 0.13% (1.58 mV) worst rail, fed at the block's TopMetal1 pins (the block's share only) | signoff-4, 4c5fb39 |
-| antennas | no net over the ratio | 0 nets | signoff-4, 4c5fb39 |
-| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 | signoff-4, 4c5fb39 |
-| power | | 70.2 mW on the workload | signoff-4, 4c5fb39 |
-| timing models | agree with the flat block | 147 of 147 figures within 10 ps at three corners | `make check-timing-model` on route-4, 4c5fb39 |
+| throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | line_cycles 2,816, stall_cycles 0 |
+| function, RTL | bit-exact against the reference model | 15 of 15 bench items on tests/cases/l3, lane 2 chosen and copied from; coverage 99.92% of lines, 99.67% of branches; mutants 93.3% of all draws and 95% of control draws caught (runs/mutants-l3-1.rst) | 15 of 15 bench items; coverage 99.92% of lines, 99.67% of branches; mutants 90% of all draws and 90% of control draws caught (runs/mutants-1.rst) |
+| function, netlists | the workload passes on both netlists | gatesim 20 of 20 on the synthesized and final IHP netlists; workload passes on the sky130 reference netlist | the same |
+| size | at most 64,000 cells (32,000 estimated) | 45,048 logic cells, 7,198 registers (45,051 and 48,265 with synthesis buffers in runs/sizing-l3.rst) | 34,295 logic cells, 6,085 registers (36,718 with synthesis buffers) |
+| outline | 3:2, 54% utilization | core 3,090.24 x 2,060.10 um, die 3,110.40 x 2,082.78 um (6,478,279 um2, goal 6,477,500 to 6,479,000); 53.7% after routing | core 2,738.88 x 1,825.74 um, die 2,759.04 x 1,848.42 um; 53.8% after routing |
+| placement | worst setup no worse than `nlc_coder`'s -0.303 ns | **missed**: -1.363 ns (runs/placement-l3-1.rst) | -0.303 ns (route-5, as route-4) |
+| setup, slow, 5% OCV | WNS >= 0 | func +0.197 ns, shift +6.235 ns | func +0.212 ns, shift +6.049 ns |
+| hold, slow and fast | >= 0 | func +0.278 ns slow, +0.094 ns fast; shift +0.248 ns slow, +0.041 ns fast | func +0.354 ns slow, +0.101 ns fast; shift +0.158 ns slow, +0.038 ns fast |
+| slew, capacitance, fanout | kit and macro limits | no miss (19 of 19) | no miss (19 of 19) |
+| core insertion delay | <= 2.7 ns at slow | 1.657 to 2.273 ns, mean 1.848 ns (clock gates from 0.902 ns); tree estimate 2.066 ns (runs/cts-l3-1.rst) | 1.537 to 2.290 ns, mean 2.033 ns (clock gates from 1.306 ns) |
+| clock tree | | clock slew 47.9 ps, skew 0.587 ns, port skew 0.118 ns | clock slew 65.5 ps, skew 0.352 ns, port skew 0.124 ns |
+| edges, layers | as specified | placement check passes | placement check passes |
+| static IR drop | <= 3% per rail | 0.17% (2.08 mV) worst rail | 0.13% (1.58 mV) worst rail |
+| antennas | no net over the ratio | 0 nets | 0 nets |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 |
+| power | | 99.7 mW on the workload | 70.2 mW on the workload |
+| timing models | agree with the flat block within 10 ps | 147 of 147 figures at three corners (runs/views-l3-1.rst) | 147 of 147 figures at three corners, equal to route-4's (doc/integration.rst) |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
-## Releases
+## Release 2.0
 
-Release 1.1 is the design, flow and constraints of commit 4c5fb39, on
-route-4's database, signed off by signoff-4 (`make signoff`) and by the
-release run signoff-5 at commit 1c43bfe, with the records and documents
-that follow. Its DRC in the release run checked the main rules only, as the
-command does for a release of this size. signoff-4 checked the extra rules
-too. Neither checked density (runs/signoff-5.rst).
+Release 2.0 is commit ebcc1e0, with the records and documents that follow
+it. It hands off both blocks, and `nlc_coder_l3` is the one that carries
+the planned configuration. Each block was signed off twice at that commit
+with a clean tree:
+
+| run | block | command | verdict | wall time | record |
+|---|---|---|---|---|---|
+| signoff-l3-2 | `nlc_coder_l3` | `make DESIGN=nlc_coder_l3 signoff` | SIGNOFF PASS, every own check passed | 5,390 s | runs/signoff-l3-2.rst |
+| signoff-l3-3 | `nlc_coder_l3` | `signoff run signoff/nlc_coder_l3.toml --release` | SIGNOFF PASS, 30 passed (record included) | 2,470 s | runs/signoff-l3-3.rst |
+| signoff-6 | `nlc_coder` | `make signoff` | SIGNOFF PASS, every own check passed | 4,192 s (on route-5, whose build took 6,370 s) | runs/signoff-6.rst |
+| signoff-7 | `nlc_coder` | `signoff run signoff/nlc_coder.toml --release` | SIGNOFF PASS, 30 passed (record included) | 1,788 s | runs/signoff-7.rst |
+
+`nlc_coder_l3`'s database was built with the same stage inputs at commit
+c4079d5 and taken from the build folder, since make found no input changed.
+`nlc_coder`'s bench, case generator, model tests and own-check scripts had
+changed since its signed-off commit 4c5fb39, so it was signed off again.
+Its build folder was empty on this machine, so `make gds` rebuilt it from
+synthesis (route-5, started at d0c7d0a, whose stage inputs equal
+ebcc1e0's), and `make signoff` at ebcc1e0 then found every stage up to
+date. Every stage of route-5 gave route-4's figures. The hand-off views of both blocks were built at
+ebcc1e0 from those databases with `make views`, and their timing models
+passed `make check-timing-model` (doc/integration.rst).
+
+Slack in ns, extracted, 5% OCV, slow / typical / fast:
+
+| block | func setup | func hold | shift setup | shift hold |
+|---|---|---|---|---|
+| `nlc_coder_l3` | +0.197 / +3.057 / +3.962 | +0.278 / +0.164 / +0.094 | +6.235 / +7.694 / +8.506 | +0.248 / +0.119 / +0.041 |
+| `nlc_coder` | +0.212 / +2.391 / +3.589 | +0.354 / +0.191 / +0.101 | +6.049 / +7.647 / +8.511 | +0.158 / +0.080 / +0.038 |
+
+What stays open:
+
+- `nlc_coder_l3`'s placement bar is missed: -1.363 ns at placement against
+  `nlc_coder`'s -0.303 ns. The limiting path runs 45 cells deep inside one
+  lane's region, from the bound register (`bias_divide.divisor`) to the
+  write data of its context bank; the tree stage's repair brings it to
+  +0.211 ns and sign-off reads +0.197 ns (runs/placement-l3-1.rst).
+- Hold in shift mode at the fast corner is thin on both blocks (+0.041 ns
+  and +0.038 ns), because the timing ECO reads the functional constraints
+  only.
+- The ECO check of `nlc_coder_l3` compares wire lengths only, so an open
+  under 2 um on a net the ECO did not route, or any open on a net routed
+  afresh, is left to LVS (runs/route-l3-1.rst).
+- Density rules were not run in any DRC, and the SRAMs are black boxes to
+  DRC and LVS.
+- Mutant survivors: three for `nlc_coder_l3` (8, 21 and 102,
+  runs/mutants-l3-1.rst) and five for `nlc_coder` (11, 19, 28, 94 and 96,
+  runs/mutants-1.rst), each traced in simulation and found equivalent or
+  out of reach of any input, with its reason there.
+
+## Earlier releases
+
+Release 1.1 is `nlc_coder` alone, the design, flow and constraints of
+commit 4c5fb39 on route-4's database, signed off by signoff-4 (`make
+signoff`) and by the release run signoff-5 at commit 1c43bfe. Neither
+checked density (runs/signoff-5.rst).
 
 Release 1.0 (commit 5fd82aa, flow of commit 01538a0, route-3) was not
 signed off: signoff-3 ended SIGNOFF FAIL with hold at one scan data pin,
 slew at 10 pins and capacitance at two FIFO read pins (runs/signoff-3.rst).
 
-After 1.0, the line buffer and FIFO read capture also moves the one or two
-gates in front of a register under the FIFO's read pins, and the timing
-ECO is back in the default flow, with its detailed route in a session of
-its own (runs/eco-4.rst). Route-4 and signoff-4 were built with these.
+## The two blocks
 
-`make views` ran at commit 4c5fb39 with a clean tree on route-4's database
-(the manifest names its commit and the database's sha256). The hand-off set
-is GDS, abstract LEF with antenna figures, netlist, scan chains, Liberty for
-both modes at three corners, SPEF at three corners, complete SDC for both
-modes, port table and the sky130 synthesis report. doc/integration.rst
-gives the figures that the chip level needs from route-4.
-
-## Three-lane derivative nlc_coder_l3
-
-`nlc_coder_l3` is the same frozen RTL at `LANES` = 3, the configuration
-that the requirements plan, hardened as a second block with exactly
+`nlc_coder_l3` is the same frozen RTL at `LANES` = 3, with exactly
 `nlc_coder`'s ports, modes and clocks and nine SRAM macros. Its top only
 instantiates `nlc_coder` at three lanes. The specification's section
-"Three-lane derivative" gives its floorplan, lane regions and clock trunk.
+"Three-lane derivative" gives its floorplan, lane regions and clock trunk,
+and doc/integration.rst compares what each block costs and gives.
 
-![routed nlc_coder_l3](runs/nlc_coder_l3_route.png)
-
-The routed block after the timing ECO (flow of commit c4079d5), the
-database of signoff-l3-1. Blue: the nine SRAM macros, the three lanes'
-bank O in the bottom tier and bank E in the middle tier, and the line banks
-A and B and the output FIFO in the top tier. Orange: scan flip-flops. Grey:
-other logic cells. Green: buffers and inverters, including the clock tree
-and the repair and hold buffers. Wires, fill and the power grid are not
-drawn. The pins sit on the same edges as `nlc_coder`'s. The placed picture
-and its caption are in runs/placement-l3-1.rst.
-
-**Status: SIGNOFF PASS (signoff-l3-1), not yet released.** `make
-DESIGN=nlc_coder_l3 signoff` at commit c4079d5 (signoff-l3-1) rebuilt the
-final stage and GDS after the timing ECO and ended SIGNOFF PASS, with 29
-checks passed and every one of the project's own checks passing. Its
-placement missed the bar set for it (below). Its views and a release come
-next. The smallest margins are setup +0.197 ns at the slow corner and hold
-+0.041 ns at the fast corner in shift mode.
-
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| throughput | a line every 2,816 cycles, no stall | line_cycles 2,816, stall_cycles 0 | bench in signoff-l3-1, c4079d5 |
-| function, RTL | bit-exact against the model, lane 2 included | 15 of 15 bench items on tests/cases/l3; coverage 99.92% of lines and 99.67% of branches; mutants 93% of all draws and 95% of control draws caught | signoff-l3-1, c4079d5; runs/mutants-l3-1.rst |
-| function, netlists | the workload passes on both netlists | IHP synthesized and final netlists: gatesim 20 of 20; sky130 reference netlist: workload passes | signoff-l3-1 (and scripts/sky130_workload), c4079d5 |
-| size | at most 64,000 cells | 45,051 logic cells (48,265 with synthesis buffers), 802,162 um2 | runs/sizing-l3.rst, 76c073a; size in signoff-l3-1 |
-| outline | 3:2, 54% utilization | core 3,090.24 x 2,060.10 um (aspect 1.500), die 3,110.40 x 2,082.78 um (6,478,279 um2); utilization 53.7% after routing | runs/sizing-l3.rst; signoff-l3-1, c4079d5 |
-| placement | accepted when its worst setup is no worse than `nlc_coder`'s -0.303 ns | **missed**: -1.363 ns (TNS -97.1 ns, 215 endpoints) with the lanes in their regions | runs/placement-l3-1.rst, 76c073a |
-| setup, slow, 5% OCV | WNS >= 0 | +0.197 ns func (lane 1's bound register to its bank O's write data); shift +6.235 ns | signoff-l3-1, c4079d5 |
-| hold, slow and fast | >= 0 | func +0.278 ns slow, +0.094 ns fast; shift +0.248 ns slow, +0.041 ns fast | signoff-l3-1, c4079d5 |
-| core insertion delay | <= 2.7 ns; tree estimate <= 2.5 ns | estimate 2.066 ns at the tree stage; 0.902 to 2.273 ns routed, extracted (SRAM clock pins 1.732 to 2.163 ns) | runs/cts-l3-1.rst; signoff-l3-1, c4079d5 |
-| clock tree | | clock slew 47.9 ps, skew 0.587 ns, port skew 0.118 ns | signoff-l3-1, c4079d5 |
-| static IR drop | <= 3% per rail | 0.17% (2.08 mV) worst rail, fed at the block's TopMetal1 pins | signoff-l3-1, c4079d5 |
-| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11, 0 opens, 0 shorts | signoff-l3-1, c4079d5 |
-| power | | 99.7 mW on the workload | signoff-l3-1, c4079d5 |
-
-The placement bar is not met. The lanes' loop paths from each lane's bound
-register to its banks' write data read -1.363 ns at placement, where the
-tree stage's repair then reaches +0.211 ns (`nlc_coder` +0.320 ns). Twelve
-placements were tried (runs/placement-l3-1.rst). The first timing ECO's
-router cut the clk_core trunk open without reporting it. The ECO now routes
-every net under a non-default rule afresh and checks that no other net lost
-wire (runs/route-l3-1.rst). Hand-off views of the derivative are not built
-yet.
+The derivative's floorplan puts each lane's logic in its own region under
+its banks. Twelve placements were tried (runs/placement-l3-1.rst). Its
+clock tree uses fewer and stronger levels with a trunk under a non-default
+rule. At the tree stage its insertion estimate was 2.066 ns against
+2.566 ns for `nlc_coder`'s tree on the same floorplan
+(runs/cts-l3-1.rst), and routed it is 2.273 ns. The first timing ECO's router cut
+the clk_core trunk open without reporting it, so the ECO now routes every
+net under a non-default rule afresh and checks that no other net lost wire
+(runs/route-l3-1.rst).
 
 ## Using the repository
 
@@ -157,10 +169,10 @@ build/nlc_coder_l3/, stage scripts in flow/nlc_coder_l3/).
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | flow stages, databases in build/nlc_coder/ (the timing ECO runs by default; `ECO=0` leaves it out) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | flow stages, databases in build/DESIGN/ (the timing ECO runs by default; `ECO=0` leaves it out) |
 | `make signoff` | the whole flow, the sign-off run and the project's own checks |
-| `make views` | the hand-off set in build/nlc_coder/views, with its manifest |
-| `make check-timing-model` | the views' timing models against the flat block |
+| `make views` | the hand-off set in build/DESIGN/views, with its manifest |
+| `make check-timing-model` | the views' timing models against the flat block (`check-timing-model-negative`: a doctored model must fail) |
 | `make scan-flush` | shifts a pattern through every scan chain |
 | `make check` | floorplan, scan and settings check of the placed design |
 | `make early` | `signoff run --early` on the placed database |
