@@ -338,7 +338,7 @@ chain    clock        ``nlc_coder``     ``nlc_coder_l3``     ports
 5        clk_core     963               1,148                ``scan_in[5]``
 6        clk_fabric   166               169                  ``scan_in[6]``
 7        clk_dl       146               146                  ``scan_in[7]``
-all      .            6,085             7,198
+all                   6,085             7,198
 ======== ============ ================= ==================== ==============
 
 A full load or unload takes as many shift cycles as the longest chain, 963
