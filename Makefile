@@ -36,8 +36,13 @@ SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
 	constraints/nlc_coder_l3_crossings.sdc constraints/nlc_coder_shift.sdc
 PLACE_MORE := $(FLOW)/regions.tcl
 ECO_MORE := $(FLOW)/eco_check.py
+else ifeq ($(DESIGN),nlc_coder_l3_eco1)
+THREADS := 12
+TOP_RTL := rtl/l3/nlc_coder_l3.v
+SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
+	constraints/nlc_coder_l3_eco1_crossings.sdc constraints/nlc_coder_shift.sdc
 else
-$(error DESIGN is nlc_coder or nlc_coder_l3)
+$(error DESIGN is nlc_coder, nlc_coder_l3 or nlc_coder_l3_eco1)
 endif
 
 # Stage inputs
@@ -84,6 +89,25 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 include flow/nlc_coder/views.mk
+
+# Revision 2 of nlc_coder_l3: the patch in eco/ applied to a copy of the
+# RTL, bench, model and cases
+ECO_PATCH := eco/nlc_coder_l3_eco1.patch
+ECO_SOURCE := build/nlc_coder_l3_eco1/src
+ECO_SOURCE_IN := $(ECO_PATCH) $(sort $(wildcard rtl/*.v rtl/*/*.v tb/* model/*.py tests/*.py tests/cases/*.* tests/cases/*/*.*))
+
+.PHONY: eco1-source
+eco1-source: $(ECO_SOURCE)/applied
+
+build/nlc_coder_l3_eco1/stamps/source: FORCE
+	@scripts/stamp.sh $@ $(ECO_SOURCE_IN)
+
+$(ECO_SOURCE)/applied: build/nlc_coder_l3_eco1/stamps/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
 
 FORCE:
 
