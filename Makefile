@@ -34,7 +34,7 @@ THREADS := 12
 TOP_RTL := rtl/l3/nlc_coder_l3.v
 SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
 	constraints/nlc_coder_l3_crossings.sdc constraints/nlc_coder_shift.sdc
-PLACE_MORE := $(FLOW)/regions.tcl
+PLACE_MORE := $(FLOW)/regions.tcl $(FLOW)/spares.tcl
 ECO_MORE := $(FLOW)/eco_check.py
 else ifeq ($(DESIGN),nlc_coder_l3_eco1)
 THREADS := 12

@@ -120,6 +120,9 @@ foreach macro [$block getInsts] {
     }
 }
 puts "read capture cells at their pins: $moved"
+
+# Spare groups
+source flow/nlc_coder_l3/spares.tcl
 write_db $build/3_1_global.odb
 
 # Scan chains by location
@@ -141,6 +144,18 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_supplies
+
+# Spares are fixed where detailed placement put them, and every later
+# stage is checked against this list.
+set handle [open $build/spares_placed.tsv w]
+puts $handle "instance\tmaster\tx\ty\torient"
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $handle [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] \t]
+}
+close $handle
 
 # Timing at the slow corner, ideal clocks
 estimate_parasitics -placement
