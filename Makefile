@@ -126,6 +126,40 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 $(STAMPS)/final: $(ROUTED) FORCE
 	@scripts/stamp.sh $@ $(FINAL_IN)
 
+# Spare cells of nlc_coder_l3: after each stage from detailed placement on,
+# every spare must still be where detailed placement put it, before the next
+# stage starts
+ifeq ($(DESIGN),nlc_coder_l3)
+SPARE_LIST := $(BUILD)/spares_placed.tsv
+SPARE_STAGES := 3_place 4_cts 5_route 5_eco 6_final
+$(STAMPS)/cts: | $(BUILD)/spares/3_place.ok
+$(STAMPS)/route: | $(BUILD)/spares/4_cts.ok
+$(STAMPS)/eco: | $(BUILD)/spares/5_route.ok
+$(STAMPS)/final: | $(BUILD)/spares/5_eco.ok
+$(BUILD)/6_final.gds: | $(BUILD)/spares/6_final.ok
+endif
+
+.PHONY: spares check-spares-negative
+spares: $(foreach stage,$(SPARE_STAGES),$(BUILD)/spares/$(stage).ok)
+
+$(BUILD)/spares/%.ok: $(BUILD)/%.odb scripts/check_spares.tcl
+	@mkdir -p $(dir $@)
+	@SPARES_ODB=$< SPARES_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/spares/$*.log 2>&1 \
+		|| { tail -n 22 $(BUILD)/spares/$*.log; exit 1; }
+	@tail -n 1 $(BUILD)/spares/$*.log
+	@touch $@
+
+# A list with one spare moved by a site and one renamed must fail the check
+check-spares-negative: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/spares
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 2 {$$3 += 480} NR == 3 {$$1 = $$1 "_gone"} {print}' $(SPARE_LIST) > $(BUILD)/spares/doctored.tsv
+	status=0; SPARES_ODB=$(BUILD)/3_place.odb SPARES_LIST=$(BUILD)/spares/doctored.tsv $(OPENROAD) scripts/check_spares.tcl \
+		> $(BUILD)/spares/negative.log 2>&1 || status=$$?; \
+	grep "^check_spares" $(BUILD)/spares/negative.log; \
+	test $$status -eq 1 && grep -q "moved from" $(BUILD)/spares/negative.log && grep -q "_gone is gone" $(BUILD)/spares/negative.log \
+		&& grep -q "is not in the list" $(BUILD)/spares/negative.log
+	@echo "check-spares-negative: PASS (the doctored list fails)"
+
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW)/synth.tcl)
 	@cat $(BUILD)/reports/synth_summary.rpt

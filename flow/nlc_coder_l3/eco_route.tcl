@@ -1,5 +1,5 @@
 # nlc_coder_l3 timing ECO, detailed route of the repaired database
-source flow/nlc_coder_l3/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/nlc_coder_l3/setup.tcl"}]
 source flow/lib/flow.tcl
 source flow/nlc_coder/detail_route.tcl
 stage_start eco_route
@@ -91,9 +91,15 @@ proc route_or_exit {drc_report} {
 }
 
 # Detailed route and antennas
+# A metal-only change may add no diode, so its antennas are only reported,
+# and sign-off judges them.
 if {[llength $unrouted] > 0} {
     route_or_exit $build/reports/eco.drc.rpt
-    repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt route_or_exit
+    if {[info exists metal_only] && $metal_only} {
+        puts "eco: [check_antennas -report_file $build/reports/eco.antenna.rpt] antenna nets"
+    } else {
+        repair_routed_antennas $build/reports/eco.antenna.rpt $build/reports/eco.drc.rpt route_or_exit
+    }
 }
 
 save_stage 5_eco

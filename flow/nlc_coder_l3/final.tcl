@@ -1,5 +1,5 @@
 # nlc_coder_l3 final database, netlist, parasitics and timing at both corners
-source flow/nlc_coder_l3/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/nlc_coder_l3/setup.tcl"}]
 source flow/lib/flow.tcl
 source flow/nlc_coder/report.tcl
 source flow/nlc_coder/names.tcl

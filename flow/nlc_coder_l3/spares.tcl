@@ -83,6 +83,8 @@ proc spare_connect {inst pin net} {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set groups 0
+set kept {}
+set kept_nets {}
 set report [open $build/reports/spare_groups.rpt w]
 puts $report [format "%-14s %10s %10s %-10s %-10s %6s" group x_um y_um flop_a flop_b cells]
 foreach tile [lsort -dictionary [dict keys $tiles]] {
@@ -169,17 +171,25 @@ foreach tile [lsort -dictionary [dict keys $tiles]] {
                     }
                 }
             }
-            $inst setDoNotTouch 1
+            lappend kept $inst
         }
         $inst setPlacementStatus PLACED
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+    lappend kept_nets $low $high
     incr groups
     puts $report [format "%-14s %10.1f %10.1f %-10s %-10s %6d" $group [expr {double($anchor_x) / $dbu}] \
         [expr {double($anchor_y) / $dbu}] {*}$flop_clocks [llength $cells]]
 }
 close $report
+
+# Supplies first, since global_connect skips a don't-touch cell
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 puts "spare groups: $groups"
 if {$groups == 0} {
     error "spares: no tile holds $spare_min_cells logic cells"

@@ -1,7 +1,7 @@
 # IHP synthesis of nlc_coder_l3 at the slow corner
 yosys -import
 source flow/lib/kit.tcl
-source flow/nlc_coder_l3/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/nlc_coder_l3/setup.tcl"}]
 
 set reports $build/reports
 file mkdir $reports
