@@ -37,18 +37,32 @@ SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
 PLACE_MORE := $(FLOW)/regions.tcl $(FLOW)/spares.tcl
 ECO_MORE := $(FLOW)/eco_check.py
 else ifeq ($(DESIGN),nlc_coder_l3_eco1)
+# Revision 2 of nlc_coder_l3: the patched RTL's synthesis and the change on
+# the base's routed database, with the base's synthesis and final scripts
 THREADS := 12
 TOP_RTL := rtl/l3/nlc_coder_l3.v
 SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_func.sdc \
 	constraints/nlc_coder_l3_eco1_crossings.sdc constraints/nlc_coder_shift.sdc
+BASE_BUILD := build/nlc_coder_l3
+STAGE_ENV := FLOW_SETUP=$(FLOW)/setup.tcl
+SYNTH_SCRIPT := flow/nlc_coder_l3/synth.tcl
+FINAL_SCRIPT := flow/nlc_coder_l3/final.tcl
 else
 $(error DESIGN is nlc_coder, nlc_coder_l3 or nlc_coder_l3_eco1)
 endif
 
 # Stage inputs
+TOP := $(if $(filter nlc_coder,$(DESIGN)),nlc_coder,nlc_coder_l3)
+STAGE_ENV ?=
+SYNTH_SCRIPT ?= $(FLOW)/synth.tcl
+FINAL_SCRIPT ?= $(FLOW)/final.tcl
 RTL := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard rtl/ihp/*.v)) $(TOP_RTL)
 SETUP := $(FLOW)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SYNTH_IN := $(RTL) $(SETUP) $(FLOW)/synth.tcl $(SHARED)/abc.script $(SHARED)/scan_map.v
+ifeq ($(DESIGN),nlc_coder_l3_eco1)
+SETUP += flow/nlc_coder_l3/setup.tcl
+SYNTH_IN = $(ECO_SOURCE_IN) $(SETUP) $(SYNTH_SCRIPT) $(SHARED)/abc.script $(SHARED)/scan_map.v
+endif
 FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 	$(FLOW)/floorplan.tcl $(SHARED)/pdn.tcl $(FLOW)/pins.tcl
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) $(FLOW)/place.tcl $(SHARED)/scan.tcl $(FLOW)/pins.tcl $(PLACE_MORE)
@@ -62,7 +76,11 @@ else
 ROUTED := $(BUILD)/5_route.odb
 endif
 ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl $(ECO_MORE)
-FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FLOW)/final.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl
+FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FINAL_SCRIPT) $(SHARED)/report.tcl $(SHARED)/names.tcl
+# Revision 2: the plan reads the base's routed database and the patched
+# synthesis, and the change takes the timing ECO's route step and check
+CHANGE_IN := $(BASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SETUP) $(FLOW)/change_plan.py $(FLOW)/change.tcl \
+	flow/nlc_coder_l3/eco_route.tcl flow/nlc_coder_l3/eco_check.py $(SHARED)/detail_route.tcl
 
 # Runs a stage, logging it and its wall time
 define run_stage
@@ -137,10 +155,22 @@ $(STAMPS)/route: | $(BUILD)/spares/4_cts.ok
 $(STAMPS)/eco: | $(BUILD)/spares/5_route.ok
 $(STAMPS)/final: | $(BUILD)/spares/5_eco.ok
 $(BUILD)/6_final.gds: | $(BUILD)/spares/6_final.ok
+else ifeq ($(DESIGN),nlc_coder_l3_eco1)
+SPARE_LIST := $(BASE_BUILD)/spares_placed.tsv
+SPARE_STAGES := 5_eco 6_final
+$(STAMPS)/final: | $(BUILD)/spares/5_eco.ok
+$(BUILD)/6_final.gds: | $(BUILD)/spares/6_final.ok
 endif
 
-.PHONY: spares check-spares-negative
+.PHONY: spares spare-report check-spares-negative
 spares: $(foreach stage,$(SPARE_STAGES),$(BUILD)/spares/$(stage).ok)
+
+# Kinds, clocks, places and use of the spares, and their distance to the
+# logic of revision 2, on the latest database (SPARE_ODB to choose another)
+SPARE_ODB ?= $(lastword $(wildcard $(BUILD)/3_place.odb $(BUILD)/6_final.odb))
+spare-report:
+	@mkdir -p $(BUILD)/reports
+	openroad -python -no_init -exit scripts/spare_report.py $(SPARE_ODB) $(BUILD)/reports/spares.rpt
 
 $(BUILD)/spares/%.ok: $(BUILD)/%.odb scripts/check_spares.tcl
 	@mkdir -p $(dir $@)
@@ -161,8 +191,10 @@ check-spares-negative: $(BUILD)/3_place.odb
 	@echo "check-spares-negative: PASS (the doctored list fails)"
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	$(call run_stage,1_synth,$(YOSYS) -c $(FLOW)/synth.tcl)
+	$(call run_stage,1_synth,$(STAGE_ENV) $(YOSYS) -c $(SYNTH_SCRIPT))
 	@cat $(BUILD)/reports/synth_summary.rpt
+
+ifneq ($(DESIGN),nlc_coder_l3_eco1)
 
 $(BUILD)/1_synth_area.tcl: $(BUILD)/1_synth.v
 
@@ -189,8 +221,36 @@ ifneq ($(ECO_MORE),)
 	$(call run_stage,5_eco_check,(ECO_BEFORE=$(BUILD)/5_route.odb ECO_AFTER=$@ ECO_ROUTED=$(BUILD)/eco_routed_nets.txt openroad -python -no_init -exit $(FLOW)/eco_check.py || (rm -f $@; exit 1)))
 endif
 
+else
+# Revision 2: the patched copy is synthesized, the base is built where
+# needed, and the change runs on the base's routed database. Its route is
+# the timing ECO's, with the same retries and the same check on every net
+# that it did not route afresh.
+.PHONY: base
+base:
+	$(MAKE) --no-print-directory DESIGN=nlc_coder_l3 gds
+
+$(BUILD)/1_synth.v: | $(ECO_SOURCE)/applied
+
+$(STAMPS)/change: $(BUILD)/1_synth.v base FORCE
+	@scripts/stamp.sh $@ $(CHANGE_IN)
+
+CHANGE_PLAN_ENV := CHANGE_BASE=$(BASE_BUILD)/6_final.odb CHANGE_NETLIST=$(BUILD)/1_synth.v \
+	CHANGE_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	CHANGE_MACRO_LIBERTY="$(KIT_SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(KIT_SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	CHANGE_WORK=$(BUILD)/change CHANGE_EDITS=$(BUILD)/change_edits.tcl CHANGE_REPORT=$(BUILD)/reports/change_plan.rpt
+
+$(BUILD)/5_eco.odb: $(STAMPS)/change
+	@mkdir -p $(BUILD)/reports
+	$(call run_stage,5_change_plan,$(CHANGE_PLAN_ENV) openroad -python -no_init -exit $(FLOW)/change_plan.py)
+	@cat $(BUILD)/reports/change_plan.rpt | head -20
+	$(call run_stage,5_change,$(OPENROAD) $(FLOW)/change.tcl)
+	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(STAGE_ENV) $(OPENROAD) flow/nlc_coder_l3/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
+	$(call run_stage,5_eco_check,(ECO_BEFORE=$(BASE_BUILD)/6_final.odb ECO_AFTER=$@ ECO_ROUTED=$(BUILD)/eco_routed_nets.txt openroad -python -no_init -exit flow/nlc_coder_l3/eco_check.py || (rm -f $@; exit 1)))
+endif
+
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(OPENROAD) $(FLOW)/final.tcl)
+	$(call run_stage,6_final,ROUTED_DATABASE=$(ROUTED) $(STAGE_ENV) $(OPENROAD) $(FINAL_SCRIPT))
 
 # GDS, streamed from the final DEF with the kit's layer map and the cells'
 # and SRAMs' own layouts. KLayout finds the LEF files relative to the DEF's
@@ -209,7 +269,7 @@ $(BUILD)/klayout.lyt: $(KIT_PLATFORM)/sg13g2.lyt
 		--lef-files $(KIT_LEF) --reference-dir $(BUILD) --map-files $(KIT_PLATFORM)/sg13g2.map
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) \
 		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py)
@@ -228,6 +288,10 @@ insertion-cts: $(BUILD)/4_cts.odb
 # while it runs. Every check runs, and the target fails at the end if any of
 # them failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# A revision keeps the base's chains, and its placement is checked on its
+# final database, since it has no placed one of its own.
+SCAN_REPORT := $(if $(BASE_BUILD),$(BASE_BUILD),$(BUILD))/reports/scan_chains.rpt
+CHECK_PLACED_ODB := $(if $(BASE_BUILD),CHECK_ODB=$(BUILD)/6_final.odb)
 SIGNOFF_THREADS := 8
 ifeq ($(DESIGN),nlc_coder)
 CHECKS := build/checks
@@ -241,15 +305,21 @@ signoff: $(BUILD)/6_final.gds
 	signoff_pid=$$!; \
 	$(CHECK_SETUP) $(OPENROAD) scripts/insertion_delay.tcl > $(LOGS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	tail -n 1 $(LOGS)/insertion_delay.log; \
-	$(CHECK_SETUP) $(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
+	$(CHECK_SETUP) $(CHECK_PLACED_ODB) $(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
 	tail -n 1 $(LOGS)/check_placed.log; \
-	scripts/reset_sim --design $(DESIGN) --netlist $(BUILD)/6_final.v --out $(CHECKS)/reset_sim_final > $(LOGS)/reset_sim.log 2>&1 || failed="$$failed reset_sim"; \
+	if [ -n "$(SPARE_LIST)" ]; then \
+		SPARES_ODB=$(BUILD)/6_final.odb SPARES_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1 || failed="$$failed check_spares"; \
+		tail -n 1 $(LOGS)/check_spares.log; \
+		openroad -python -no_init -exit scripts/spare_report.py $(BUILD)/6_final.odb $(BUILD)/reports/spares.rpt > $(LOGS)/spare_report.log 2>&1 || failed="$$failed spare_report"; \
+		tail -n 1 $(LOGS)/spare_report.log; \
+	fi; \
+	scripts/reset_sim --design $(TOP) --netlist $(BUILD)/6_final.v --out $(CHECKS)/reset_sim_final > $(LOGS)/reset_sim.log 2>&1 || failed="$$failed reset_sim"; \
 	tail -n 1 $(LOGS)/reset_sim.log; \
 	$(MAKE) -s -f flow/sky130/sky130.mk check-port-table DESIGN=$(DESIGN) IHP_NETLIST=$(BUILD)/6_final.v > $(LOGS)/check_port_table.log 2>&1 || failed="$$failed check_port_table"; \
 	tail -n 1 $(LOGS)/check_port_table.log; \
 	$(MAKE) -s -f flow/sky130/sky130.mk sky130-workload DESIGN=$(DESIGN) > $(LOGS)/sky130_workload.log 2>&1 || failed="$$failed sky130_workload"; \
 	tail -n 1 $(LOGS)/sky130_workload.log; \
-	scripts/scan_flush --design $(DESIGN) --netlist $(BUILD)/6_final.v --report $(BUILD)/reports/scan_chains.rpt \
+	scripts/scan_flush --design $(TOP) --netlist $(BUILD)/6_final.v --report $(SCAN_REPORT) \
 		--out $(CHECKS)/scan_flush_final > $(LOGS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
 	tail -n 1 $(LOGS)/scan_flush.log; \
 	wait $$signoff_pid || failed="$$failed signoff"; \

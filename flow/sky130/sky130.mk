@@ -6,11 +6,18 @@ FLOW ?= flow/$(DESIGN)
 # Files of each level
 # nlc_coder keeps the places it was released with. A derivative gets its own
 # port table, bench description and report folders.
+SKY130_TOP := $(if $(filter nlc_coder,$(DESIGN)),nlc_coder,nlc_coder_l3)
 ifeq ($(DESIGN),nlc_coder)
 PORT_TABLE := flow/port_table.tsv
 BENCH_DESIGN := design.json
 SKY130_REPORTS := build/sky130
 CHECK_OUT := build/checks
+else ifeq ($(DESIGN),nlc_coder_l3_eco1)
+# Revision 2 keeps the base's memories and clock gates.
+PORT_TABLE := flow/nlc_coder_l3/port_table.tsv
+BENCH_DESIGN := designs/$(DESIGN).json
+SKY130_REPORTS := build/sky130/$(DESIGN)
+CHECK_OUT := build/checks/$(DESIGN)
 else
 PORT_TABLE := $(FLOW)/port_table.tsv
 BENCH_DESIGN := designs/$(DESIGN).json
@@ -26,7 +33,8 @@ IHP_NETLIST ?= build/$(DESIGN)/1_synth.v
 sky130: $(SKY130_NETLIST)
 	cat $(SKY130_REPORTS)/summary.rpt
 
-$(SKY130_NETLIST): flow/sky130/synth.tcl $(FLOW)/setup.tcl $(wildcard rtl/*.v rtl/sky130/*.v rtl/l3/$(DESIGN).v)
+$(SKY130_NETLIST): flow/sky130/synth.tcl $(FLOW)/setup.tcl $(wildcard rtl/*.v rtl/sky130/*.v rtl/l3/$(SKY130_TOP).v) \
+		$(if $(filter nlc_coder_l3_eco1,$(DESIGN)),build/nlc_coder_l3_eco1/src/applied)
 	mkdir -p $(SKY130_REPORTS)
 	FLOW_SETUP=$(FLOW)/setup.tcl TMPDIR=/tmp yosys -q -l $(SKY130_REPORTS)/synth.log -c flow/sky130/synth.tcl || { rm -f $@; exit 1; }
 	test -s $(SKY130_REPORTS)/summary.rpt
@@ -35,11 +43,11 @@ sky130-workload: $(SKY130_NETLIST)
 	scripts/sky130_workload --netlist $(SKY130_NETLIST) --design $(BENCH_DESIGN) --out $(SKY130_REPORTS)/workload
 
 check-port-table: $(IHP_NETLIST) $(SKY130_NETLIST)
-	scripts/check_port_table.py --table $(PORT_TABLE) --top $(DESIGN) --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST)
+	scripts/check_port_table.py --table $(PORT_TABLE) --top $(SKY130_TOP) --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST)
 
 # Copies of the IHP netlist with one fault each must fail the check
 check-port-table-negative: $(IHP_NETLIST)
-	scripts/check_port_table_negative.py --table $(PORT_TABLE) --top $(DESIGN) --ihp $(IHP_NETLIST) --out $(CHECK_OUT)/port_table
+	scripts/check_port_table_negative.py --table $(PORT_TABLE) --top $(SKY130_TOP) --ihp $(IHP_NETLIST) --out $(CHECK_OUT)/port_table
 
 reset-sim:
 	scripts/reset_sim --design $(DESIGN) --out $(CHECK_OUT)/reset_sim

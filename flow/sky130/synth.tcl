@@ -12,17 +12,22 @@ source $setup
 
 # The netlist goes to build/sky130/DESIGN.v. The reports of nlc_coder stay
 # at the top of that folder, and a derivative's go in a folder of its own.
+# A revision names its own netlist and reports (reference_name in its setup).
 set build build/sky130
+set reference $design
+if {[info exists reference_name]} {
+    set reference $reference_name
+}
 set reports $build
-if {$design ne "nlc_coder"} {
-    set reports $build/$design
+if {$reference ne "nlc_coder"} {
+    set reports $build/$reference
 }
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # The block's RTL with the sky130 wrapper bodies in place of the IHP ones
 set wrappers [lsort [glob -nocomplain rtl/sky130/*.v]]
-set rtl [concat [lsearch -all -inline -not -glob $rtl_files rtl/ihp/*] $wrappers]
+set rtl [concat [lsearch -all -inline -not -glob $rtl_files */ihp/*] $wrappers]
 
 foreach path [list $cell_lib $sram_lib] {
     if {![file isfile $path]} {
@@ -90,7 +95,7 @@ if {$problems > 0} {
 }
 tee -q -o $reports/synth_stat.rpt stat -liberty $cell_lib -liberty $sram_lib
 tee -q -o $reports/synth_stat.json stat -json -liberty $cell_lib -liberty $sram_lib
-write_verilog -noattr -noexpr -nohex -nodec $build/$design.v
+write_verilog -noattr -noexpr -nohex -nodec $build/$reference.v
 
 # Summary by kind of cell
 package require json
