@@ -1,4 +1,4 @@
-"""Render a placed or routed DEF of nlc_coder to a small PNG: macros, cells and the die."""
+"""Render a placed or routed DEF of a block to a small PNG: macros, cells, spares and the die."""
 import os
 import sys
 
@@ -18,6 +18,7 @@ config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.produce_routing = False
 config.produce_special_routing = False
+config.instance_property_name = "name"
 
 layout = db.Layout()
 layout.read(definition, options)
@@ -25,10 +26,16 @@ top = layout.top_cell()
 
 # One shape for each instance: cells by kind, macros, and the die frame
 kinds = {"cell": (210, 0x8c8c8c), "buffer": (211, 0x3fa34d), "flop": (212, 0xd9a13b),
-         "macro": (213, 0x27408b), "die": (214, 0xffffff)}
+         "macro": (213, 0x27408b), "die": (214, 0xffffff), "spare": (215, 0xff2020)}
 regions = {kind: db.Region() for kind in kinds}
+# Spares are drawn 8 um larger than they are, so that a group shows at
+# this scale.
+spare_margin = int(8.0 / layout.dbu)
 for instance in top.each_inst():
     name = instance.cell.name
+    if str(instance.property("name") or "").startswith("spare_"):
+        regions["spare"].insert(instance.bbox().enlarged(spare_margin, spare_margin))
+        continue
     if name.startswith("RM_IHPSG13"):
         kind = "macro"
     elif name.startswith("sg13g2_sdf"):
