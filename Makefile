@@ -47,6 +47,7 @@ BASE_BUILD := build/nlc_coder_l3
 STAGE_ENV := FLOW_SETUP=$(FLOW)/setup.tcl
 SYNTH_SCRIPT := flow/nlc_coder_l3/synth.tcl
 FINAL_SCRIPT := flow/nlc_coder_l3/final.tcl
+VIEW_SCAN_REPORT := $(BASE_BUILD)/reports/scan_chains.rpt
 else
 $(error DESIGN is nlc_coder, nlc_coder_l3 or nlc_coder_l3_eco1)
 endif
@@ -342,8 +343,15 @@ LANES := 2
 else
 LANES := 3
 endif
-model-test:
-	python3 model/test_model.py --lanes $(LANES)
+ifeq ($(DESIGN),nlc_coder_l3_eco1)
+MODEL_DIR := $(ECO_SOURCE)/model
+FUNCTION_SOURCE := $(ECO_SOURCE)/applied
+else
+MODEL_DIR := model
+FUNCTION_SOURCE :=
+endif
+model-test: $(FUNCTION_SOURCE)
+	python3 $(MODEL_DIR)/test_model.py --lanes $(LANES)
 
 # Design files, testbench, coverage and mutants, by the sign-off command
 ifeq ($(DESIGN),nlc_coder)
@@ -351,10 +359,10 @@ FUNCTION_OUT := build/signoff
 else
 FUNCTION_OUT := build/signoff/$(DESIGN)_checks
 endif
-bench:
+bench: $(FUNCTION_SOURCE)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(FUNCTION_OUT)/bench
 
-function:
+function: $(FUNCTION_SOURCE)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)/function
 
 # Pictures of the placed and the routed design
@@ -366,7 +374,16 @@ picture_routed: $(BUILD)/6_final.odb
 
 # What runs on every landing: the same checks for both blocks, side by side,
 # each with its own log
+# Revision 2 adds its model, design and bench checks on the patched copy, and
+# the derivative the spare check of its placement and its negative test.
+ifeq ($(DESIGN),nlc_coder_l3_eco1)
+CI_CHECKS := model-test bench
+else
 CI_CHECKS := model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
+endif
+ifeq ($(DESIGN),nlc_coder_l3)
+CI_CHECKS += $(BUILD)/spares/3_place.ok check-spares-negative
+endif
 ci-level: $(CI_CHECKS)
 	@echo "ci $(DESIGN): $(words $(CI_CHECKS)) passed, 0 failed"
 
@@ -377,8 +394,8 @@ ci-%:
 		|| { tail -n 40 build/ci_$*.log; echo "ci $*: failed, see build/ci_$*.log"; exit 1; }
 
 ci:
-	@$(MAKE) --no-print-directory -j 2 ci-nlc_coder ci-nlc_coder_l3
-	@echo "ci: both blocks passed"
+	@$(MAKE) --no-print-directory -j 3 ci-nlc_coder ci-nlc_coder_l3 ci-nlc_coder_l3_eco1
+	@echo "ci: both blocks and revision 2 passed"
 
 include flow/sky130/sky130.mk
 include flow/nlc_coder/scan_flush.mk
