@@ -3,7 +3,10 @@ Seine-NLC coder interface
 
 This is what an integrator and a testbench see of ``nlc_coder``: its ports,
 its registers, the words that leave it, and what each reset does. The coding
-itself is in the specification.
+itself is in the specification. ``nlc_coder_l3`` shows the same at three
+lanes. Its revision 2, made in metal only, adds the FALLBACK status bit and
+its interrupt enable and changes the identifier. Everything else, the coded
+output included, is the same in both revisions.
 
 Ports
 -----
@@ -86,7 +89,7 @@ read-only field is ignored with OKAY.
 ======= ============= ====== ============ ==============================================
 offset  name          access reset        fields
 ======= ============= ====== ============ ==============================================
-0x000   ID            RO     0x4E4C4301   block identifier
+0x000   ID            RO     see below    block identifier
 0x004   CTRL          RW     0x00000000   [0] ENABLE, [1] APPLY (write 1 to send the
                                           settings, reads 1 while a transfer is busy)
 0x008   BOUNDS        RW     0x00000420   [2:0] lane 0 NEAR, [6:4] lane 1 NEAR,
@@ -95,16 +98,47 @@ offset  name          access reset        fields
 0x010   THRESHOLD     RW     0x00002000   [19:0] buffer threshold in words
 0x014   RESTART       RW     0x00000010   [9:0] lines per restart interval (0: only at
                                           frame start)
-0x018   STATUS        RW1C   0x00000000   [0] MARKER_ERR, [1] OUTPUT_LOSS,
-                                          [2] APPLIED; [8] RUNNING (RO)
+0x018   STATUS        RW1C   0x00000000   [3:0] events, [8] RUNNING (RO), see below
 0x01C   LINE_COUNT    RO     0x00000000   [15:0] lines coded since the core reset,
                                           [17:16] lane of the last line, [22:20] its NEAR
 0x020   LEVEL         RO     0x00000000   [19:0] virtual buffer V after the last line
-0x024   IRQ_ENABLE    RW     0x00000000   [2:0] enables for STATUS[2:0]
+0x024   IRQ_ENABLE    RW     0x00000000   [3:0] enables for STATUS[3:0], see below
 ======= ============= ====== ============ ==============================================
 
-Unused bits read as 0. ``sts_irq`` is high while any STATUS bit of [2:0] is
-set with its enable.
+Unused bits read as 0, and so do the bits that a revision lacks.
+
+============================ ===========
+block and revision           ID
+============================ ===========
+``nlc_coder``                0x4E4C4301
+``nlc_coder_l3`` revision 1  0x4E4C4301
+``nlc_coder_l3`` revision 2  0x4E4C4302
+============================ ===========
+
+The STATUS event bits are sticky. Writing 1 to a bit clears it, and an event
+in the same cycle as the clear leaves the bit set. IRQ_ENABLE bit k enables
+STATUS bit k, and ``sts_irq`` is high while any STATUS event bit is set with
+its enable.
+
+===== ============= ========= ==================================================
+bit   name          revision  set when
+===== ============= ========= ==================================================
+0     MARKER_ERR    1 and 2   a marker error is seen
+1     OUTPUT_LOSS   1 and 2   output is dropped after a downlink reset
+2     APPLIED       1 and 2   the core has taken a settings set
+3     FALLBACK      2         a fallback line's status arrives (see below)
+8     RUNNING       1 and 2   read only, the core has an enabled set and is out
+                              of reset
+===== ============= ========= ==================================================
+
+=====  ===================== =========
+bit    enables               revision
+=====  ===================== =========
+0      MARKER_ERR            1 and 2
+1      OUTPUT_LOSS           1 and 2
+2      APPLIED               1 and 2
+3      FALLBACK              2
+=====  ===================== =========
 
 APPLY copies ENABLE, BOUNDS, BUDGET, THRESHOLD and RESTART into the shadow
 set and starts a transfer to the core. A write of APPLY while a transfer is
@@ -115,6 +149,34 @@ sets APPLIED again. The core uses the set from the next frame-start initializati
 on. RUNNING is 1 while the core has an enabled set and is out of reset, as of
 the last status transfer. LINE_COUNT and LEVEL are refreshed after every line
 end.
+
+FALLBACK (revision 2)
+~~~~~~~~~~~~~~~~~~~~~
+
+A fallback line is a line whose lane the rate controller took because no
+lane met the threshold, the case "if there is none" of the specification's
+section Rate control, in which the lane with the largest bound is taken. A
+frame's first line is never a fallback line. FALLBACK lets the downlink
+software see that the buffer ran over its threshold without polling LEVEL.
+
+The status of each line reaches the registers in one transfer, which
+refreshes LINE_COUNT and LEVEL. FALLBACK is set by the transfer that carries
+a fallback line's LINE_COUNT, never earlier, so software that reads STATUS
+and then LINE_COUNT finds the fallback line or a later one. A transfer can be
+delayed, because an earlier transfer is still in its handshake (one started
+by a loss event or a marker error, or one that waits while the fabric side is
+in reset). The flag then waits with the line's own status. If the delay
+lasts until the next line's status is due, the two lines' status merge into
+one transfer, which carries the later line's LINE_COUNT and sets FALLBACK if
+either line was a fallback line. Marker and loss events wait and merge in the
+same way.
+
+For example, take lines numbered from 0 after the core reset, with line 10
+a fallback line and line 9 not. The lane for line 10 is chosen in the gap
+after line 9, 68 cycles after its last sample and one cycle after line 9's
+status is due. FALLBACK is set only after line 10 has ended, by the transfer
+that makes LINE_COUNT read 11. If a loss event delays line 9's transfer past
+the choice, that transfer still leaves FALLBACK clear.
 
 Where requests meet
 -------------------
@@ -127,7 +189,7 @@ AHB write to a setting in mid-frame            the register changes at once, the
 APPLY while a transfer is busy                 ignored, CTRL.APPLY still reads 1
 two APPLYs before a frame start                the last completed transfer is used
 software write of 1 to a STATUS bit in the     the bit is cleared, then set again by the new event
-cycle an event arrives                         (the event wins)
+cycle an event arrives                         (the event wins), FALLBACK included
 FIFO full at a line end                        the flush words wait in the skid buffer, which always
                                                has room for them
 next line's first sample before the gap work   ``pix_ready`` is low until the work ends, nothing is
@@ -148,14 +210,23 @@ reset           what it resets                                 what the ports sh
                                                                frame in progress is discarded). ``dl_valid`` falls
                                                                at once (the FIFO is emptied). The registers send
                                                                the last applied set again without a new APPLY.
+                                                               Revision 2: a fallback line that is not yet coded,
+                                                               or whose status still waits in the core, never
+                                                               sets FALLBACK. A transfer already started may
+                                                               still arrive. A FALLBACK already set stays set.
 ``rst_dl_n``    the downlink side and both sides of the FIFO   ``dl_valid`` low until the read side leaves reset.
                                                                The core keeps coding, the packer drops words up to
                                                                the next restart line, whose header has the loss
-                                                               bit, and OUTPUT_LOSS is set.
+                                                               bit, and OUTPUT_LOSS is set. FALLBACK is not
+                                                               touched, but the loss event's transfer can delay
+                                                               a line's status as described above.
 ``ahb_hresetn`` the registers and the fabric side of the       ``ahb_hreadyout`` high and ``ahb_hresp`` low in
                 crossings                                      reset, the first transfer after the rising edge is
                                                                taken. The core keeps its captured settings and its
                                                                last received set, ``sts_irq`` is low.
+                                                               FALLBACK and IRQ_ENABLE[3] clear with the rest. A
+                                                               line's status that the fabric side has not yet
+                                                               taken arrives after the reset, FALLBACK included.
 =============== ============================================== ====================================================
 
 After ``rst_core_n`` rises, the first cycle's sample is not taken (``pix_ready``

@@ -705,3 +705,89 @@ The timing ECO routes the trunk and the tree's upper levels again from
 their guides, with the nets that it repaired, because the router rewrote
 every routed net under a non-default rule and once cut the trunk open while
 doing so. A check after the ECO fails it when any other net loses wire.
+
+Revision 2 of ``nlc_coder_l3``
+------------------------------
+
+Revision 2 adds the status flag FALLBACK, which is set after each line that
+the rate controller coded with the largest bound because no lane met the
+threshold, and its interrupt enable. The registers, the rule and which line
+the flag reports are given in the interface document (sections Registers
+and FALLBACK). Revision 2 reads 0x4E4C4302 in ID, against 0x4E4C4301 for
+revision 1 and for ``nlc_coder``. The coded output is exactly that of
+revision 1, and the ports, modes and every other register are unchanged.
+``nlc_coder`` has no revision 2.
+
+The change is made after tape-out in metal only, on the spare cells of the
+revision 1 base layout. Its RTL, bench, model and cases are the patch
+``eco/nlc_coder_l3_eco1.patch``, which ``make eco1-source`` applies to a
+copy of ``rtl``, ``tb``, ``model`` and ``tests`` in
+``build/nlc_coder_l3_eco1/src``. The frozen sources stay as they are, so
+that revision 1 still rebuilds. The top module stays ``nlc_coder_l3``.
+
+The lane for line n+1 is chosen at G0 + 68 of the gap after line n, one
+cycle after line n's status update at G0 + 67. A flag set at the choice would
+therefore be reported with line n's LINE_COUNT, or some 650 cycles before
+line n+1 is even coded, and would survive a core reset that kept line n+1
+from being coded. We keep the choice instead, and report it with the line's
+own status. The decision goes from the rate control to the registers as
+``line_fallback``, beside the status signals, and the change has five new
+flip-flops:
+
+====================================== ========== ======== ================================================
+flip-flop                              clock      reset    job
+====================================== ========== ======== ================================================
+``core.rate.fallback``                 clk_core   core     decision, loaded at each choice, 1 when no lane
+                                                           fits (never at a frame start)
+``core.registers.fallback_pending``    clk_core   core     set by the status update that ends the decided
+                                                           line, cleared when a status transfer starts
+``core.registers.hold_fallback``       clk_core   none     payload bit in the held status set, loaded with
+                                                           the rest of that set when a transfer starts
+``core.registers.status[3]``           clk_fabric fabric   STATUS.FALLBACK, set when the fabric side takes
+                                                           a transfer whose payload bit is 1
+``core.registers.irq_enable[3]``       clk_fabric fabric   IRQ_ENABLE[3]
+====================================== ========== ======== ================================================
+
+The pending flag is set in the same cycle as the line's status becomes
+pending, so both leave in the same transfer, or wait together behind a busy
+one and merge with a later line's status like the marker and loss events.
+Between a choice and the decided line's status update the core sends no
+other status update. The only updates that do not end a line report a change
+of RUNNING, which comes after a core reset or in the gap before a frame
+start, and the decision is 0 there. The decision and the pending flag
+therefore need no clear of their own. The payload bit is a member of the
+held set and crosses under the same handshake, so it needs no synchronizer.
+The fabric side adds the bit to the STATUS read data, the write-one-to-clear,
+in which a set wins over a clear in the same cycle, and the interrupt term.
+
+A core reset clears the decision and the pending flag, so a fallback line
+that is not yet coded, or whose status still waits in the core, never sets
+FALLBACK. The reset's own status transfer carries a payload of 0, which
+leaves STATUS.FALLBACK as it was. A fabric reset clears STATUS.FALLBACK and
+IRQ_ENABLE[3] and leaves the core side alone, so a line's status that the
+fabric side has not yet taken arrives after the reset with its flag. A
+downlink reset does not touch the flag.
+
+The revision 2 bench has two runs of its own at three lanes, ``fallback``
+and ``fallback_resets``. After each line they read LINE_COUNT and STATUS,
+expect FALLBACK exactly on the model's fallback lines, and clear it:
+
+=========================================================== =================
+case                                                        run
+=========================================================== =================
+FALLBACK on each fallback line and on no other line         both
+a frame's first line after a line that left no lane fitting ``fallback``
+interrupt with IRQ_ENABLE[3] off, then on                   ``fallback``
+write of 1 to FALLBACK in every fabric cycle while a        ``fallback``
+fallback line's status arrives, a single cycle of
+``sts_irq`` and the flag clear afterwards
+downlink reset whose loss event delays a line's status      ``fallback``
+past the choice for the next line, a fallback line
+FALLBACK kept set, then cleared by a fabric reset           ``fallback_resets``
+fabric reset across a line end, before a fallback line      ``fallback_resets``
+core reset in the gap after a fallback line is chosen,      ``fallback_resets``
+LINE_COUNT 0 and FALLBACK clear afterwards
+core reset while a fallback line's status waits behind a    ``fallback_resets``
+loss event's transfer, FALLBACK clear afterwards
+new ID and IRQ_ENABLE[3] in the register test               ``ahb``
+=========================================================== =================
