@@ -2,6 +2,30 @@ include = "signoff/nlc_coder_l3.limits.toml"
 design = "designs/nlc_coder_l3_eco1.json"
 patience = 6
 
+[files]
+synth = "build/nlc_coder_l3_eco1/1_synth.v"
+odb = "build/nlc_coder_l3_eco1/6_final.odb"
+gds = "build/nlc_coder_l3_eco1/6_final.gds"
+
+# A metal-only change on the base's routed database
+[frozen]
+start = "build/nlc_coder_l3/6_final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "revision 2 is made on the base's spare cells after tape-out, so only the interconnect from Metal1 to TopMetal1 may change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # The platform's copy of this view gives A_DOUT an unusable capacitance
 # limit, so the kit's own Liberty is named.
 [[macro]]

@@ -85,7 +85,9 @@ def read_liberty(path):
                 cells[cell]["sequential"] = True
             match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
             if match and pin:
-                cells[cell]["inputs" if match.group(1) == "input" else "outputs"].append(pin)
+                side = cells[cell]["inputs" if match.group(1) == "input" else "outputs"]
+                if pin not in side:
+                    side.append(pin)
             match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
             if match and pin:
                 cells[cell]["functions"][pin] = match.group(1)
@@ -501,7 +503,9 @@ def main():
             cut(enable)
         cut(pins["D"])
         reset = pins.get("RESET_B")
-        if reset is not None and reset not in new.constants:
+        if reset is not None and new_values.get(reset) == MASK:
+            reset = None
+        if reset is not None:
             value = new_values.get(reset)
             if value not in by_value:
                 fail(f"{name}'s reset has no equal in the base")
@@ -779,7 +783,7 @@ def main():
 
     for name, flop in sorted(new_flops.items()):
         reset = flop["reset"]
-        if reset is not None and reset not in new.constants:
+        if reset is not None:
             candidates = by_value[new_values[reset]]
             place = base.places[flop["spare"]]
             net = min(candidates, key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), place), candidate))
