@@ -248,6 +248,17 @@ $(BUILD)/5_eco.odb: $(STAMPS)/change
 	$(call run_stage,5_change,$(OPENROAD) $(FLOW)/change.tcl)
 	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(STAGE_ENV) $(OPENROAD) flow/nlc_coder_l3/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
 	$(call run_stage,5_eco_check,(ECO_BEFORE=$(BASE_BUILD)/6_final.odb ECO_AFTER=$@ ECO_ROUTED=$(BUILD)/eco_routed_nets.txt openroad -python -no_init -exit flow/nlc_coder_l3/eco_check.py || (rm -f $@; exit 1)))
+
+# The plan's own comparison must fail when two of its connections trade nets
+.PHONY: change-plan-negative
+change-plan-negative: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/negative
+	status=0; $(CHANGE_PLAN_ENV) CHANGE_WORK=$(BUILD)/negative CHANGE_EDITS=$(BUILD)/negative/edits.tcl \
+		CHANGE_REPORT=$(BUILD)/negative/plan.rpt CHANGE_NEGATIVE=1 openroad -python -no_init -exit $(FLOW)/change_plan.py \
+		> $(BUILD)/negative/plan.log 2>&1 || status=$$?; \
+	grep "^change_plan: \(negative\|FAIL\)" $(BUILD)/negative/plan.log; \
+	test $$status -eq 1 && grep -q "differs from the patched synthesis" $(BUILD)/negative/plan.log
+	@echo "change-plan-negative: PASS (the doctored plan fails)"
 endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
