@@ -88,3 +88,48 @@ Corrected in the plan without a failing case: Metal5 runs east to west over
 every macro, so buses cross tier U in the column gaps or on TopMetal1; the
 commit copy carries two 40-bit entries; only the line banks and the FIFO
 may get an early clock.
+
+
+The section of the plan on spare cells in ``nlc_coder_l3`` and on revision
+2, a metal-only change on them, got the same review, read against the
+specification, the register map and the sign-off command's notes on ECOs.
+
+================================================ ======== ================================================ ==========================================
+failing case                                     severity fix                                              covered by
+================================================ ======== ================================================ ==========================================
+E1. Every spare, flip-flops included, was to be  serious  Spares are created after global placement.       the spare check after each stage of the
+fixed and don't-touch before global                       Gates and tie cells are don't-touch, flip-flops  base's flow and of revision 2 (``make
+placement. About 120 spare flip-flops are                 are not, and every spare is fixed after          spares``, negative test
+clock sinks, and the tree builder stops with              detailed placement. A check after each stage     ``check-spares-negative`` in CI), and
+ODB-0370 on a don't-touch sink, so the base               confirms that every ``spare_`` cell is still     the base's sign-off runs signoff-l3-4 and
+never reaches routing.                                    there and unmoved.                               signoff-l3-5
+E2. The choice for line 10 comes at gap cycle    serious  A decision flag is loaded at the choice, a       bench runs ``test=fallback`` and
+68, one cycle after line 9's status transfer              pending flag is set from it at that line's own   ``test=fallback_resets`` of revision 2
+is requested. A flag set at the choice raises             end and merges with later transfers like the     (core reset in the gap, loss event,
+``sts_irq`` about 650 cycles early with line 9            marker and loss events, and a payload bit rides  fabric reset across the line end), each
+in LINE_COUNT, stays set when a core reset                in the held set: three core flip-flops.          checking FALLBACK and LINE_COUNT
+means line 10 is never coded, or rides on                                                                  (runs/function-eco1-1.rst)
+line 9's transfer when that is delayed.
+E3. The payload bit is a ``clk_core`` register   serious  A spare flip-flop's clock follows the logic      the spare report (kind, clock and place of
+beside the held set in the south band, where              around it, and each south-band group holds one   each spare, distance to the change's
+every spare flip-flop was a ``clk_fabric``                ``clk_core`` and one ``clk_fabric`` flip-flop,   logic) in route-l3-2, and the [frozen]
+sink. Using one changes both trees' sinks and             each in a chain of its own clock. The south      clock_tree item of signoff-eco1-1
+puts a core flop in a fabric chain, and the               band's grid is 125 um.
+nearest core spares lay 0.4 to 1.3 mm away.
+E4. The payload flip-flop keeps its ``spare_``   serious  Revision 2's crossing constraints and crossing   the slack, exceptions and crossings
+name, so exceptions and the crossing entry                list name the payload flip-flop beside the       checks of signoff-eco1-1 and
+that match ``registers.hold_*_reg`` miss it,              held set, with the same reason.                  signoff-eco1-2
+and its path to STATUS[3] is timed as an
+ordinary core-to-fabric path that fails setup.
+E5. Detailed routing after an incremental        serious  The change reuses the timing ECO's route step:   the wire-loss check of the change stage
+global route rewrites every net under a                   nets under a non-default rule are routed again   (eco1-1), the insertion script and LVS in
+non-default rule and moved neighbours. In                 on their guides, and every other net that was    signoff-eco1-1
+release 2.0's timing ECO it cut 470 um of the             not routed afresh must keep its wire. Insertion
+``clk_core`` trunk open without a violation,              delay is measured on the changed block.
+and [frozen] compares cells, not wires.
+================================================ ======== ================================================ ==========================================
+
+Corrected against the requirements: the plan had put the change behind an
+RTL parameter. The frozen base's RTL and scripts stay as they are, the
+change is a patch in eco/ that make applies to a copy, and it has its own
+sign-off configuration with a [frozen] table and its own targets.
