@@ -236,7 +236,7 @@ $(BUILD)/1_synth.v: | $(ECO_SOURCE)/applied
 $(STAMPS)/change: $(BUILD)/1_synth.v base FORCE
 	@scripts/stamp.sh $@ $(CHANGE_IN)
 
-CHANGE_PLAN_ENV := CHANGE_BASE=$(BASE_BUILD)/6_final.odb CHANGE_NETLIST=$(BUILD)/1_synth.v \
+CHANGE_PLAN_ENV = CHANGE_BASE=$(BASE_BUILD)/6_final.odb CHANGE_NETLIST=$(BUILD)/1_synth.v \
 	CHANGE_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	CHANGE_MACRO_LIBERTY="$(KIT_SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(KIT_SRAM)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	CHANGE_WORK=$(BUILD)/change CHANGE_EDITS=$(BUILD)/change_edits.tcl CHANGE_REPORT=$(BUILD)/reports/change_plan.rpt

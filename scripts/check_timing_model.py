@@ -121,6 +121,7 @@ def model_insertion(library):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="nlc_coder", choices=["nlc_coder", "nlc_coder_l3"])
+    parser.add_argument("--setup", help="flow setup of the block (default flow/DESIGN/setup.tcl)")
     parser.add_argument("--views", default="build/nlc_coder/views")
     parser.add_argument("--database", default="build/nlc_coder/6_final.odb")
     parser.add_argument("--parasitics", default="build/nlc_coder", help="folder of 6_final_CORNER.spef")
@@ -159,7 +160,7 @@ def main():
                 if not os.path.isfile(path):
                     error(f"{path} is missing")
             common = {"FIGURE_SDC": sdc, "FIGURE_CORNER": role, "FIGURE_PORTS": ports,
-                      "FLOW_SETUP": f"flow/{design}/setup.tcl"}
+                      "FLOW_SETUP": args.setup or f"flow/{design}/setup.tcl"}
 
             if not args.flat:
                 figures = os.path.join(args.out, f"flat_{mode}_{role}.txt")
