@@ -80,7 +80,7 @@ ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.t
 FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FINAL_SCRIPT) $(SHARED)/report.tcl $(SHARED)/names.tcl
 # Revision 2: the plan reads the base's routed database and the patched
 # synthesis, and the change takes the timing ECO's route step and check
-CHANGE_IN := $(BASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SETUP) $(FLOW)/change_plan.py $(FLOW)/change.tcl \
+CHANGE_IN := $(BASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SETUP) $(FLOW)/change_plan.py $(FLOW)/change.tcl $(FLOW)/antenna.tcl \
 	flow/nlc_coder_l3/eco_route.tcl flow/nlc_coder_l3/eco_check.py $(SHARED)/detail_route.tcl
 
 # Runs a stage, logging it and its wall time
@@ -247,6 +247,7 @@ $(BUILD)/5_eco.odb: $(STAMPS)/change
 	@cat $(BUILD)/reports/change_plan.rpt | head -20
 	$(call run_stage,5_change,$(OPENROAD) $(FLOW)/change.tcl)
 	$(call run_stage,5_eco_route,(for attempt in 1 2 3; do $(STAGE_ENV) $(OPENROAD) flow/nlc_coder_l3/eco_route.tcl; status=$$?; if [ $$status -ne 3 ]; then exit $$status; fi; done; exit 3))
+	$(call run_stage,5_antenna,$(OPENROAD) $(FLOW)/antenna.tcl)
 	$(call run_stage,5_eco_check,(ECO_BEFORE=$(BASE_BUILD)/6_final.odb ECO_AFTER=$@ ECO_ROUTED=$(BUILD)/eco_routed_nets.txt openroad -python -no_init -exit flow/nlc_coder_l3/eco_check.py || (rm -f $@; exit 1)))
 
 # The plan's own comparison must fail when two of its connections trade nets

@@ -86,5 +86,10 @@ check_placement -verbose
 
 write_db $build/5_eco_global.odb
 close [open $build/eco_retry_nets.txt w]
-close [open $build/eco_routed_nets.txt w]
+
+# The touched nets are routed afresh, and those left with a driver alone get
+# no wire, so the wire-loss check leaves them out.
+set handle [open $build/eco_routed_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
 puts [format "%s done in %.0f s" $::stage [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]]
