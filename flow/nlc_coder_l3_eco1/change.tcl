@@ -7,12 +7,7 @@ stage_start change
 
 read_views [list $sram_single $sram_dual] {slow}
 read_db $base_build/6_final.odb
-# The change's nets stay on Metal2 and Metal3, where they reach their
-# drivers on the layers that they use. On Metal4 and Metal5 the first route
-# left four of them over the antenna ratio (up to 574 against 200), joined
-# to their drivers only through a higher layer, and jumpers did not mend
-# them.
-set_routing_layers -signal Metal2-Metal3 -clock Metal4-TopMetal1
+set_routing_layers -signal $signal_layers -clock Metal4-TopMetal1
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
