@@ -160,6 +160,17 @@ for {set round 1} {$round <= 3} {incr round} {
     set handle [open $build/eco_routed_nets.txt a]
     puts $handle [join [dict keys $touched] \n]
     close $handle
+    # The router rewrites every net under a non-default rule that it finds
+    # routed, and a first run here left the clk_core stub from the pin to
+    # the trunk's first buffer open. Those nets are routed again on their
+    # own guides, as in the ECO route.
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     detailed_route -output_drc $build/reports/change_antenna_drc_$round.rpt -verbose 1
 }
 set violations [check_antennas -report_file $build/reports/change_antenna.rpt]
