@@ -31,3 +31,16 @@ nlc_coder_l3,setup_slack_ns,0.301061
 nlc_coder_l3,synth_cells,48265
 nlc_coder_l3,timed_endpoints,31849
 nlc_coder_l3,wire_length_um,3.98706e+06
+nlc_coder_l3_eco1,bench_line_cycles,2816
+nlc_coder_l3_eco1,bench_stall_cycles,0
+nlc_coder_l3_eco1,cell_area_um2,1.06306e+06
+nlc_coder_l3_eco1,core_area_um2,6.3662e+06
+nlc_coder_l3_eco1,die_area_um2,6.47828e+06
+nlc_coder_l3_eco1,excepted_endpoints,556
+nlc_coder_l3_eco1,exceptions,19
+nlc_coder_l3_eco1,hold_slack_ns,0.081538
+nlc_coder_l3_eco1,max_delays_ns,19.708
+nlc_coder_l3_eco1,period_ns,9.708
+nlc_coder_l3_eco1,power_mw,101.222
+nlc_coder_l3_eco1,setup_slack_ns,0.299063
+nlc_coder_l3_eco1,synth_cells,48245

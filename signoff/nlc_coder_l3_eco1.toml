@@ -11,8 +11,8 @@ gds = "build/nlc_coder_l3_eco1/6_final.gds"
 [frozen]
 start = "build/nlc_coder_l3/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "revision 2 is made on the base's spare cells after tape-out, so only the interconnect from Metal1 to TopMetal1 may change"
+layers = ["TopVia2", "TopMetal2"]
+reason = "revision 2 is made on the base's spare cells after tape-out, so the cells, the fill and every layer below Metal1 stay as they are, and only Metal1 to TopMetal1 and their vias may change; TopVia2 and TopMetal2 belong to the chip and stay empty"
 
 [[goal]]
 figure = "cells_added"
