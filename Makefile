@@ -301,10 +301,12 @@ insertion-cts: $(BUILD)/4_cts.odb
 # while it runs. Every check runs, and the target fails at the end if any of
 # them failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-# A revision keeps the base's chains, and its placement is checked on its
-# final database, since it has no placed one of its own.
+# A revision keeps the base's chains and placement, as its [frozen] check
+# shows, so its placement check reads the base's placed database. On the
+# final database the check's utilization bar, which holds before the tree,
+# does not apply.
 SCAN_REPORT := $(if $(BASE_BUILD),$(BASE_BUILD),$(BUILD))/reports/scan_chains.rpt
-CHECK_PLACED_ODB := $(if $(BASE_BUILD),CHECK_ODB=$(BUILD)/6_final.odb)
+CHECK_PLACED_ODB := $(if $(BASE_BUILD),CHECK_ODB=$(BASE_BUILD)/3_place.odb)
 SIGNOFF_THREADS := 8
 ifeq ($(DESIGN),nlc_coder)
 CHECKS := build/checks

@@ -98,9 +98,9 @@ specification, the register map and the sign-off command's notes on ECOs.
 failing case                                     severity fix                                              covered by
 ================================================ ======== ================================================ ==========================================
 E1. Every spare, flip-flops included, was to be  serious  Spares are created after global placement.       the spare check after each stage of the
-fixed and don't-touch before global                       Gates and tie cells are don't-touch, flip-flops  base's flow and of revision 2 (``make
-placement. About 120 spare flip-flops are                 are not, and every spare is fixed after          spares``, negative test
-clock sinks, and the tree builder stops with              detailed placement. A check after each stage     ``check-spares-negative`` in CI), and
+fixed and don't-touch before global                       Gates and tie cells are don't-touch, flip-flops  base's flow and of revision 2 (make
+placement. About 120 spare flip-flops are                 are not, and every spare is fixed after          spares, negative test
+clock sinks, and the tree builder stops with              detailed placement. A check after each stage     check-spares-negative in CI), and
 ODB-0370 on a don't-touch sink, so the base               confirms that every ``spare_`` cell is still     the base's sign-off runs signoff-l3-4 and
 never reaches routing.                                    there and unmoved.                               signoff-l3-5
 E2. The choice for line 10 comes at gap cycle    serious  A decision flag is loaded at the choice, a       bench runs ``test=fallback`` and
@@ -113,17 +113,17 @@ line 9's transfer when that is delayed.
 E3. The payload bit is a ``clk_core`` register   serious  A spare flip-flop's clock follows the logic      the spare report (kind, clock and place of
 beside the held set in the south band, where              around it, and each south-band group holds one   each spare, distance to the change's
 every spare flip-flop was a ``clk_fabric``                ``clk_core`` and one ``clk_fabric`` flip-flop,   logic) in route-l3-2, and the [frozen]
-sink. Using one changes both trees' sinks and             each in a chain of its own clock. The south      clock_tree item of signoff-eco1-1
+sink. Using one changes both trees' sinks and             each in a chain of its own clock. The south      clock_tree item of signoff-eco1-2
 puts a core flop in a fabric chain, and the               band's grid is 125 um.
 nearest core spares lay 0.4 to 1.3 mm away.
 E4. The payload flip-flop keeps its ``spare_``   serious  Revision 2's crossing constraints and crossing   the slack, exceptions and crossings
-name, so exceptions and the crossing entry                list name the payload flip-flop beside the       checks of signoff-eco1-1 and
-that match ``registers.hold_*_reg`` miss it,              held set, with the same reason.                  signoff-eco1-2
+name, so exceptions and the crossing entry                list name the payload flip-flop beside the       checks of signoff-eco1-2
+that match ``registers.hold_*_reg`` miss it,              held set, with the same reason.
 and its path to STATUS[3] is timed as an
 ordinary core-to-fabric path that fails setup.
 E5. Detailed routing after an incremental        serious  The change reuses the timing ECO's route step:   the wire-loss check of the change stage
-global route rewrites every net under a                   nets under a non-default rule are routed again   (eco1-1), the insertion script and LVS in
-non-default rule and moved neighbours. In                 on their guides, and every other net that was    signoff-eco1-1
+global route rewrites every net under a                   nets under a non-default rule are routed again   (eco1-1), the insertion script in
+non-default rule and moved neighbours. In                 on their guides, and every other net that was    signoff-eco1-1 and its LVS
 release 2.0's timing ECO it cut 470 um of the             not routed afresh must keep its wire. Insertion
 ``clk_core`` trunk open without a violation,              delay is measured on the changed block.
 and [frozen] compares cells, not wires.

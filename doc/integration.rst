@@ -12,6 +12,12 @@ pin positions and the clock arrival differ. These notes
 give what the chip level needs from each block and what the blocks expect
 of the chip. Where a section gives one figure, it holds for both.
 
+Release 2.1 gives ``nlc_coder_l3`` spare cells and hands off its revision
+2, made on them in metal only. The section "Release 2.1: spare cells and
+revision 2" below gives its figures wherever they differ, and the other
+sections keep ``nlc_coder_l3``'s release 2.0 figures, which its outline,
+pins, orientation, halos, port budgets and resets share.
+
 Figures are labelled with the run that measured them. ``nlc_coder``'s
 hand-off database is route-5 (runs/signoff-6.rst), rebuilt from synthesis
 in a clean build folder with stage inputs equal to route-4's and to the
@@ -51,6 +57,149 @@ every line, so the coded size follows the line budget in finer steps. It
 costs 42% more power and 27% more area. Insertion delays count registers
 and SRAM clock pins, from the clock edge at the pin with its
 ``sg13g2_buf_4`` driver and 5% OCV.
+
+Release 2.1: spare cells and revision 2
+---------------------------------------
+
+A flight chip is changed after tape-out in metal alone, so release 2.1
+gives ``nlc_coder_l3`` a base layout with spare cells and proves it with
+one functional change made on them. Revision 2 adds STATUS bit 3
+(FALLBACK), its enable in IRQ_ENABLE and a new ID (doc/interface.rst). The
+coded output is the same in both revisions. ``nlc_coder`` has no spares and
+stays as released in 2.0.
+
+=============================== ============ ================================ ===============================
+block and revision              ID           database                         sign-off runs
+=============================== ============ ================================ ===============================
+``nlc_coder``                   0x4E4C4301   route-5                          signoff-6, signoff-7
+``nlc_coder_l3`` revision 1     0x4E4C4301   route-l3-2, with spare groups    signoff-l3-4, signoff-l3-5
+``nlc_coder_l3`` revision 2     0x4E4C4302   eco1-1, metal only on route-l3-2 signoff-eco1-1, signoff-eco1-2
+=============================== ============ ================================ ===============================
+
+A chip takes revision 2. Its outline, pins, supply stripes, port budgets
+and resets are revision 1's, and its base layers (every cell and the fill)
+are exactly revision 1's, as the sign-off command's [frozen] check shows
+(no cell added, removed, moved or resized, 291 nets rerouted). Software
+tells the revisions apart by ID. ``make DESIGN=nlc_coder_l3_eco1 views``
+builds its hand-off set into build/nlc_coder_l3_eco1/views, with the files
+named as the derivative's (``nlc_coder_l3.gds`` and so on) and the same GDS
+top cell and netlist top module, ``nlc_coder_l3``.
+
+Neither revision is signed off in release 2.1. Revision 2 misses the
+fanout limit of 8 at 11 pins (worst 11), because its plan and its antenna
+stage add loads to base nets without counting fanout, and revision 1's only
+failing item is the extracted parasitics of one spare tie net that its own
+routing and LVS checks find whole (the README lists both). Revision 2's
+views and their timing-model check were not built. Until revision 2 is
+signed off, release 2.0's ``nlc_coder_l3`` is the last signed-off layout of
+the derivative.
+
+The figures below come from signoff-eco1-2 and signoff-l3-5, with the
+insertion delay from the project's insertion script in signoff-eco1-1 and
+signoff-l3-4.
+
+=========================================== ================ ================ ================
+figure                                      revision 2       revision 1       release 2.0
+=========================================== ================ ================ ================
+smallest setup margin (slow, func)          +0.299 ns        +0.301 ns        +0.197 ns
+smallest hold margin (fast, func)           +0.082 ns        +0.090 ns        +0.094 ns
+smallest hold margin (fast, shift)          +0.082 ns        +0.090 ns        +0.041 ns
+``clk_core`` insertion, slow (ns)           1.691 to 2.176   1.688 to 2.176   1.657 to 2.273
+mean ``clk_core`` arrival, slow             1.933 ns         1.931 ns         1.848 ns
+pixel-port registers, spread                0.064 ns         0.069 ns         0.178 ns
+power on the workload, typical              101.2 mW         101.2 mW         99.7 mW
+logic cells (size check)                    44,996           45,048           45,048
+longest scan chain (flip-flops)             1,168            1,168            1,148
+=========================================== ================ ================ ================
+
+The base's mean ``clk_core`` arrival is 0.083 ns later than release 2.0's,
+so a chip that moves from release 2.0's ``nlc_coder_l3`` to revision 2
+moves its deserializer's clock by that much.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares were created after global placement, in groups of fifteen
+cells: two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two each of
+NAND2, NOR2 and inverters, one each of MUX2, XOR2, AOI21, OAI21 and
+``buf_4``, and a low and a high tie cell that hold their inputs. Instance
+names are ``spare_GROUP_KIND``, where the group names its tile
+(``spare_c04_r02_mux2``). A group stands in every 250 um tile of the core
+that holds logic, and in the south band, whose registers fill the column
+gap between lane 0 and lane 1, on a 125 um grid. That gives 71 groups and
+1,065 cells (17,520 um2): 13 in the south band, and the rest over the lane
+regions, the lane channel and the shared channel. The picture in
+runs/route-l3-2.rst marks them, and ``make DESIGN=nlc_coder_l3
+spare-report`` lists every group's place.
+
+Each spare flip-flop is a sink of the clock that most registers of its tile
+use, with D tied low and reset held inactive, and sits in a scan chain of
+that clock. Each south-band group has one ``clk_core`` and one
+``clk_fabric`` flip-flop. Of the 142 spare flip-flops, 123 are on
+``clk_core``, 13 on ``clk_fabric`` and 6 on ``clk_dl``. Gates and tie
+cells are don't-touch, and every spare was fixed after detailed placement
+and checked after each later stage.
+
+Revision 2 used these spares (``make DESIGN=nlc_coder_l3_eco1
+spare-report`` on its final database):
+
+====================== ============== ====== ====== ======
+kind                   clock          count  used   free
+====================== ============== ====== ====== ======
+``sg13g2_sdfrbpq_1``   ``clk_core``   123    3      120
+``sg13g2_sdfrbpq_1``   ``clk_fabric`` 13     2      11
+``sg13g2_sdfrbpq_1``   ``clk_dl``     6      0      6
+``sg13g2_nand2_1``                    142    36     106
+``sg13g2_nor2_1``                     142    9      133
+``sg13g2_inv_1``                      142    8      134
+``sg13g2_mux2_1``                     71     4      67
+``sg13g2_xor2_1``                     71     1      70
+``sg13g2_a21oi_1``                    71     5      66
+``sg13g2_o21ai_1``                    71     4      67
+``sg13g2_buf_4``                      71     0      71
+tie cells                             142    0      142
+total                                 1,065  72     993
+====================== ============== ====== ====== ======
+
+The five flip-flops hold the decision flag (beside the rate controller),
+the pending flag, the payload bit of the status crossing (south band,
+``clk_core``), FALLBACK and its enable (south band, ``clk_fabric``). The
+payload bit keeps its name, ``spare_s08_r02_flop_a``, and revision 2's
+crossing constraints name it beside the held set. Of the 72 spares used, 68 carry the change (5 flip-flops and 63 gates) and 4 carry no logic: their inputs pad four long nets over the antenna ratio with gate area, since a metal-only change may add no diode, and their outputs stay open (runs/eco1-1.rst).
+
+Making the next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change is made the way revision 2 was, on the routed database of
+the revision it follows, and never by editing the frozen RTL or scripts.
+
+1. Write the RTL, model, case and bench change on a copy and keep it as a
+   patch in eco/, beside ``nlc_coder_l3_eco1.patch``. Give the new revision
+   its own flow folder (as flow/nlc_coder_l3_eco1, with its build folder
+   and patch), design file, crossing constraints and sign-off
+   configuration, whose [frozen] table starts from the database that the
+   change goes on.
+2. Run the bench on the patched copy (``make DESIGN=nlc_coder_l3_eco1
+   bench`` for revision 2) until it passes.
+3. ``make DESIGN=nlc_coder_l3_eco1 build/nlc_coder_l3_eco1/5_eco.odb``
+   synthesizes the patched copy and runs the change stage. Its plan lists
+   the new registers and the changed register inputs and ports, copies
+   their cones onto the nearest free spares, and simulates the base with
+   the plan applied against the patched synthesis before it connects
+   anything (reports/change_plan.rpt names every spare that it took). The
+   ECO route, the antenna stage and the wire-loss check follow.
+4. A new register that crosses a clock domain keeps its ``spare_`` name.
+   Name it in the revision's crossing constraints and crossing list, as
+   revision 2 does for ``spare_s08_r02_flop_a``.
+5. ``make DESIGN=nlc_coder_l3_eco1 signoff`` runs the sign-off command,
+   the spare check and every own check on the changed block, and ``make
+   DESIGN=nlc_coder_l3_eco1 views check-timing-model`` builds and checks
+   its hand-off set.
+
+A hold miss on a new path can be mended with a spare ``buf_4`` as a delay
+cell. A cone that needs more of one kind than lies near its logic takes
+spares from farther groups, and its long nets to small spare gates are the
+ones that the antenna stage pads with unused spare inputs.
 
 Views
 -----

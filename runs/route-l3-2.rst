@@ -3,7 +3,8 @@ nlc_coder_l3 route-2: the base of release 2.1, with spare groups
 
 ``make DESIGN=nlc_coder_l3 gds`` at commit eb80b1d (flow of that commit,
 ``flow/nlc_coder_l3/spares.tcl`` new), in ``build/nlc_coder_l3`` with 12
-threads. Synthesis ran again because its script now takes FLOW_SETUP, and
+threads, and again from the timing ECO at commit 9c43121 after the shift
+hold miss described at the end. Synthesis ran again because its script now takes FLOW_SETUP, and
 gave the same netlist (48,274 cells), so the floorplan was kept and the
 build started at placement. Placement, tree, route, timing ECO and final
 stage took 288, 380, 2,963, 1,814 and 128 s.
@@ -81,27 +82,49 @@ placement, insertion estimate            2.066              2.154
 tree stage, setup / hold fast            +0.211 / +0.146    +0.140 / +0.146
 global route, setup / hold fast          -0.645 / -0.160    -0.707 / -0.009
 routed, before the timing ECO            +0.179 / -0.041    +0.314 / +0.008
-final, setup / hold fast                 +0.212 / +0.094    +0.313 / +0.099
-design area after routing (um2)          3,418,611          3,438,592
+final, setup / hold fast                 +0.212 / +0.094    +0.301 / +0.090
+design area after routing (um2)          3,418,611          3,438,799
 utilization                              53.7%              54%
-insertion, registers and SRAM pins       1.657 to 2.273     1.690 to 2.176
+insertion, registers and SRAM pins       1.657 to 2.273     1.688 to 2.176
   mean                                   1.848              1.931
 ======================================== ================== ==================
 
 The placement still misses D2's bar, on the same kind of path as in release
 2.0. Global routing had no overflow on any layer (Metal2 29.1%, Metal3
 31.8%). The detailed route reached no violation, two antenna rounds left no
-net over the ratio, and the timing ECO rerouted 174 nets and routed the 325
-nets under a non-default rule again on their guides (499 in all).
+net over the ratio, and the timing ECO rerouted 190 nets and routed the 325
+nets under a non-default rule again on their guides (515 in all).
 Insertion by kind of sink, slow corner, extracted:
 
 .. code-block:: text
 
    sinks by kind                 count      min     mean      max   levels
-   SRAM clock pins                   9    1.834    1.961    2.140    10-12
-   clock gates                      93    0.945    1.272    1.486     4-7
-   gated registers                3606    1.690    1.889    2.084     7-9
+   SRAM clock pins                   9    1.834    1.961    2.141    10-12
+   clock gates                      93    0.942    1.271    1.492     4-7
+   gated registers                3606    1.688    1.888    2.091     7-9
    ungated registers              3290    1.907    1.976    2.176    11-12
-   pixel port registers            110    1.943    1.965    2.011    11-11
+   pixel port registers            110    1.943    1.965    2.012    11-11
+
+Hold in shift mode at the head of chain 0
+-----------------------------------------
+
+The first build's final database was put through the sign-off command's
+bench, size, placement, slack, exceptions and power checks, to record its
+figures, and slack failed:
+
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -0.083956 ns (at least 0), scan_in[0] to spare_s01_r00_flop_a/SCD
+   fail hold/shift/fast_1p32V_m40C: -0.078047 ns (at least 0), scan_in[0] to spare_s01_r00_flop_a/SCD
+
+The chains are stitched by location, and chain 0 now began on the spare
+group beside the scan pins at the south-west corner. Its SCD pin is reached
+from ``scan_in[0]`` through the port buffer alone, against the clock's full
+insertion, and the timing ECO repairs hold with the functional constraints
+only. The timing ECO now puts an ``sg13g2_dlygate4sd3_1`` in front of the
+SCD pin of every chain head (eight cells) and legalizes them with its own
+repairs. make reran the ECO and final stages only. The same checks then
+passed, with shift hold +0.306 ns slow and +0.090 ns fast, where release
+2.0 had +0.041 ns fast. The figures above are from this second build.
 
 The sign-off of this database is signoff-l3-4 (runs/signoff-l3-4.rst).

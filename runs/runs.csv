@@ -45,3 +45,11 @@ signoff-6,ebcc1e0,no,GDS (sign-off extraction),0.212,0.000,0.038,0,0,2691446,sig
 signoff-7 (release),ebcc1e0,no,GDS (sign-off extraction; release bars),0.212,0.000,0.038,0,0,2691446,signoff-7.rst
 nlc_coder_l3 signoff-l3-2,ebcc1e0,no,GDS (sign-off extraction; after ECO),0.197,0.000,0.041,0,0,3418611,signoff-l3-2.rst
 nlc_coder_l3 signoff-l3-3 (release),ebcc1e0,no,GDS (sign-off extraction; release bars),0.197,0.000,0.041,0,0,3418611,signoff-l3-3.rst
+nlc_coder_l3 route-l3-2 (first),eb80b1d,no,GDS (extracted; after ECO),0.313,0.000,0.099,0,0 (router),3438592,route-l3-2.rst
+nlc_coder_l3 route-l3-2 pre-record,eb80b1d,no,sign-off slack (hold shift -0.084),0.313,0.000,-0.084,0,,3438592,route-l3-2.rst
+nlc_coder_l3 route-l3-2 (ECO again),9c43121,no,GDS (extracted; after ECO),0.301,0.000,0.090,0,0 (router),3438799,route-l3-2.rst
+nlc_coder_l3 signoff-l3-5 (release),c3e1664,no,GDS (sign-off extraction; release bars; FAIL parasitics),0.301,0.000,0.090,0,0,3438799,signoff-l3-5.rst
+nlc_coder_l3_eco1 eco1-1,c3e1664,no,GDS (extracted; metal-only change),0.299,0.000,0.082,0,0 (router),3438799,eco1-1.rst
+nlc_coder_l3 signoff-l3-4 (stopped),c3e1664,no,GDS (sign-off extraction; stopped in extra-rule DRC; FAIL parasitics),0.301,0.000,0.090,0,,3438799,signoff-l3-4.rst
+nlc_coder_l3_eco1 signoff-eco1-2 (release; stopped by OOM),05596d8,no,GDS (sign-off extraction; FAIL electrical fanout; no DRC or LVS),0.299,0.000,0.082,0,,3438799,signoff-eco1-2.rst
+nlc_coder_l3_eco1 signoff-eco1-1 (stopped),05596d8,no,GDS (sign-off extraction; FAIL electrical fanout; stopped before DRC and LVS),0.299,0.000,0.082,0,,3438799,signoff-eco1-1.rst
