@@ -107,6 +107,7 @@ module nlc_input (
     reg         settings_seen;
     reg         line_error;
     reg         from_wait;
+    reg         resync_stop;
 
     // next line, decided when a line ends
     reg         next_frame;
@@ -169,7 +170,7 @@ module nlc_input (
             WAIT: if (settings_seen & set_enable) state_next = INIT;
             IDLE: if (set_enable) state_next = INIT;
             INIT: if (gap_open) state_next = from_wait ? SYNC : CODE;
-            SYNC: if (take_sync & pix_eof) state_next = CODE;
+            SYNC: if (take_sync & pix_eof) state_next = resync_stop ? IDLE : CODE;
             CODE: if (line_complete) state_next = GAP;
             GAP: begin
                 if (gap_open) begin
@@ -218,6 +219,7 @@ module nlc_input (
             take_index <= 11'd0;
             settings_seen <= 1'b0;
             from_wait <= 1'b1;
+            resync_stop <= 1'b0;
         end else begin
             state <= state_next;
             phase <= phase_next;
@@ -235,6 +237,11 @@ module nlc_input (
                 from_wait <= 1'b1;
             else if (state == IDLE)
                 from_wait <= 1'b0;
+
+            // A frame that ends in a marker error with ENABLE 0 captured
+            // still takes its resync, and the core stops after it.
+            if (state == GAP)
+                resync_stop <= next_sync & ~snap_enable;
         end
     end
 

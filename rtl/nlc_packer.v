@@ -52,11 +52,16 @@ module nlc_packer (
     );
 
     // Drop state. A core reset starts here without the loss bit: the core
-    // restarts on a frame start, and no coded word of its was lost.
+    // restarts on a frame start, and no coded word of its was lost. A flush
+    // that begins during the core reset counts as a downlink reset only if
+    // it still holds when the first line starts. Every other flush begins a
+    // loss, also while words are already being dropped.
     reg  dropping;
     reg  loss_pending;
+    reg  flushing_last;
+    reg  reset_flush;
     wire resume = line_start & restart & ~flushing;
-    wire episode_start = flushing & ~dropping;
+    wire episode_start = flushing & (reset_flush ? line_start : ~flushing_last);
     wire discard = flushing | dropping;
 
     always @(posedge clk or negedge rst_n) begin
@@ -64,10 +69,14 @@ module nlc_packer (
             dropping <= 1'b1;
             loss_pending <= 1'b0;
             event_loss <= 1'b0;
+            flushing_last <= 1'b1;
+            reset_flush <= 1'b1;
         end else begin
             dropping <= discard & ~resume;
             loss_pending <= (loss_pending | episode_start) & ~resume;
             event_loss <= episode_start;
+            flushing_last <= flushing;
+            reset_flush <= reset_flush & flushing & ~line_start;
         end
     end
 
