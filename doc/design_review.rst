@@ -19,10 +19,11 @@ R2. The context update used the error before     serious  Modulo reduction is in
 modulo reduction: NEAR 0, prediction 100,                 update (stage 3).                                the model's round-trip tests
 sample 4000 adds 3,900 to A instead of 196, so
 k is 11 instead of 8 at the next use.
-R3. With the downlink always ready and a line    serious  ``pix_ready`` falls before a pixel unless the    bench ``test=throttle`` (downlink
-averaging 34 bits a sample, the packer falls              skid buffer has room for every code still in     throttled) and ``test=surge``
-129 words behind while the FIFO is nearly                 flight. A line's code is guaranteed
-empty, and a short skid buffer overflows.                 throughput only up to the stated rate.
+R3. With the downlink always ready and a line    serious  ``pix_ready`` falls after a pixel's band-0       bench ``test=throttle`` (downlink
+averaging 34 bits a sample, the packer falls              sample unless the skid buffer has room for       throttled) and ``test=surge``
+129 words behind while the FIFO is nearly                 every code still in flight. A line's code is
+empty, and a short skid buffer overflows.                 guaranteed throughput only up to the stated
+                                                          rate.
 R4. With the previous line in region R3, word 2  moderate The previous line is read two pixels ahead,      bench ``test=workload`` (the previous
 for pixel 1 arrives one cycle late.                       and three words are prefetched in the gap.       line visits regions 0, 1 and 3)
 R5. An AHB write in the first cycle after the    moderate The fabric domain uses ``ahb_hresetn`` as its    bench ``test=resets``

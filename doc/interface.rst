@@ -59,8 +59,9 @@ reasons:
   has no sample ``pix_ready`` is high only in the cycle before the next
   expected band's phase (one cycle in four), and after a gap in the source
   the next sample waits for that cycle;
-* the packer's skid buffer lacks the reserve for a new pixel (only a band-0
-  sample waits for this);
+* the packer's skid buffer lacks the reserve for a new pixel. The pixel's
+  band-0 sample is then taken and waits inside the core, and ``pix_ready``
+  stays low with its band-1 sample offered until the reserve is back;
 * the gap work after a line is not finished when the next line's first
   sample arrives.
 
@@ -124,11 +125,14 @@ its enable.
 bit   name          revision  set when
 ===== ============= ========= ==================================================
 0     MARKER_ERR    1 and 2   a marker error is seen
-1     OUTPUT_LOSS   1 and 2   output is dropped after a downlink reset
+1     OUTPUT_LOSS   1 and 2   output is dropped after a downlink reset (set by
+                              a status transfer soon after the drop begins,
+                              not when the loss header leaves)
 2     APPLIED       1 and 2   the core has taken a settings set
 3     FALLBACK      2         a fallback line's status arrives (see below)
-8     RUNNING       1 and 2   read only, the core has an enabled set and is out
-                              of reset
+8     RUNNING       1 and 2   read only, 1 while the core is out of reset and
+                              in INIT, SYNC, GAP or CODE, as of the last
+                              status transfer
 ===== ============= ========= ==================================================
 
 =====  ===================== =========
@@ -144,11 +148,19 @@ APPLY copies ENABLE, BOUNDS, BUDGET, THRESHOLD and RESTART into the shadow
 set and starts a transfer to the core. A write of APPLY while a transfer is
 busy is ignored. The transfer ends when the core has taken the set, which
 sets APPLIED. After a core reset the core asks for the set again, and the
-registers send the last applied set on their own (if there was one), which
-sets APPLIED again. The core uses the set from the next frame-start initialization
-on. RUNNING is 1 while the core has an enabled set and is out of reset, as of
-the last status transfer. LINE_COUNT and LEVEL are refreshed after every line
-end.
+registers send the last applied set on their own (if one was applied since
+the last bus reset), which sets APPLIED again. A bus reset forgets the
+applied set, so a core reset after it waits for a new APPLY. The core uses
+the set from the next frame-start initialization on.
+
+RUNNING is 1 while the core is out of reset and in INIT, SYNC, GAP or CODE,
+as of the last status transfer. It falls when the core enters IDLE after a
+frame with ENABLE = 0 captured, not when such a set arrives. LINE_COUNT and
+LEVEL change at each line end, and every status transfer (for a line end, an
+event or a change of RUNNING) carries their latest values. After a bus
+reset, an event's transfer therefore brings back the last line's count
+before the next line ends. A core reset sends one status transfer as it
+ends, which sets LINE_COUNT, LEVEL and RUNNING to 0.
 
 FALLBACK (revision 2)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +208,7 @@ next line's first sample before the gap work   ``pix_ready`` is low until the wo
 is done                                        lost
 marker error                                   see the specification (Line and frame control)
 ``dl_ready`` low for a long time               the FIFO and the skid buffer fill, ``pix_ready`` falls
-                                               before a pixel, no word is lost
+                                               after a pixel's band-0 sample, no word is lost
 ============================================== =====================================================
 
 Resets

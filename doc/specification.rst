@@ -222,7 +222,11 @@ markers say, and the markers are checked against the count. A marker error is
 status bit MARKER_ERR. The line in which it was seen is still coded to its
 2,048th sample. After that line the core enters resynchronization: it
 accepts and discards samples up to and including the next ``pix_eof``, and
-the sample after that starts a new frame.
+the sample after that starts a new frame. The frame after the resync is
+initialized in the gap after the errored line, so its settings are captured
+there, and a set that arrives during the resync takes effect at the
+following frame start. If the set captured there has ENABLE = 0, the core
+enters IDLE when the resync ends, and takes nothing of the next frame.
 
 Line n of a frame (n from 0) starts a restart interval if n = 0, or if the
 restart interval R is not 0 and n mod R = 0. The previous line then reads as
@@ -244,26 +248,28 @@ GAP          0 or 1      between lines: line-end commit, or the
                          initialization for a restart line, and the
                          previous-line prefetch
 CODE         1           a line is being coded (subject to back-pressure)
-IDLE         0           a frame ended with ENABLE = 0 captured
+IDLE         0           a frame, or the resync after it, ended with
+                         ENABLE = 0 captured
 ============ =========== ================================================
 
 After a core reset the core waits in WAIT, initializes, and then discards
 samples in SYNC through the next ``pix_eof``, so the frame in progress at
 the reset, or the first frame after it, is never coded. This is because the
 core cannot tell from a sample in mid-line where in a line it is, since
-markers sit only on last samples.
+markers sit only on last samples. Markers are not checked in SYNC, so
+MARKER_ERR is not set there, and any ``pix_eof`` ends it.
 
-Settings are captured from the last completed settings transfer when an
-initialization for a frame start begins, and only then. After a core reset
-that initialization is the INIT before SYNC, so the first coded frame uses the
-set captured there, and a set that arrives during SYNC takes effect at the
-following frame start. The new set reaches the lanes and the rate control one
-edge after the level update of the ended frame's last line, which therefore
-uses that frame's own BUDGET. A restart line
-within a frame uses the frame's settings. If the captured ENABLE is 0, the
-core enters IDLE after that frame's last line, and leaves it by INIT when a
-transfer with ENABLE = 1 arrives. It then codes the next sample as the start
-of a frame.
+Settings are captured when an initialization for a frame start begins (G0 +
+8 of the gap), from the last set that the core has taken by then, and only
+then. After a core reset that initialization is the INIT before SYNC, so the
+first coded frame uses the set captured there, and a set that arrives during
+SYNC takes effect at the following frame start. The new set reaches the
+lanes and the rate control one edge after the level update of the ended
+frame's last line, which therefore uses that frame's own BUDGET. A restart
+line within a frame uses the frame's settings. If the captured ENABLE is 0,
+the core enters IDLE after that frame's last line, and leaves it by INIT
+when a transfer with ENABLE = 1 arrives. It then codes the next sample as
+the start of a frame.
 
 Line end and commit
 -------------------
@@ -290,8 +296,10 @@ sample is taken (cycle 2,047 of a line without stalls):
 step                                            cycle
 =============================================== ===========
 last context write of the lanes                 G0 + 8
+settings captured for a frame start             G0 + 8
 commit drives the banks                         G0 + 10
-level update, region swap, new settings         G0 + 64
+level update, region swap, captured set         G0 + 64
+reaches the lanes and the rate control
 previous-line prefetch of words 0 to 3          G0 + 65
 lane choice for the next line                   G0 + 68
 last word of an initialization                  G0 + 743
@@ -395,7 +403,11 @@ While the write side is in reset, and after it up to the next line that
 starts a restart interval, the packer drops every word. After a reset of the
 downlink side this sets the sticky status bit OUTPUT_LOSS, and the header of
 that restart line has its loss bit set. A core reset empties the FIFO too,
-but it starts a new frame anyway, so it sets neither. ``dl_valid`` stays low while the read side is in reset.
+but it starts a new frame anyway, so it sets neither. A downlink reset that
+begins while ``rst_core_n`` is low, as at power-up, sets neither, unless it
+is still asserted when the first line after the core reset starts. Every
+other downlink reset sets both, also one that comes while words are already
+being dropped. ``dl_valid`` stays low while the read side is in reset.
 
 Register interface and crossings
 --------------------------------
