@@ -92,6 +92,23 @@ proc unused_spare_inputs {} {
     return $inputs
 }
 
+# Loads of a net, against the kit's fanout limit of 8
+set fanout_limit 8
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     set report $build/reports/change_antenna_$round.rpt
     set violations [check_antennas -report_file $report]
@@ -118,18 +135,26 @@ for {set round 1} {$round <= 3} {incr round} {
         set needed [expr {$area * ($ratio / $ratio_target - 1.0)}]
         lassign [$inst getLocation] x y
 
-        # Nearest unused spares first, until their gate area is enough
+        # Nearest unused spares first, one input at a time, the largest gate
+        # first, until the area is enough or the net has its fanout limit.
+        # A spare that gave an input is taken out of the pool, so that its
+        # other inputs stay on the tie net.
         set order [lsort -real -index 0 [lmap entry $spares {
             lassign [[lindex $entry 0] getLocation] spare_x spare_y
             list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $entry
         }]]
         set added 0.0
         foreach candidate $order {
-            if {$added >= $needed} break
+            if {$added >= $needed || [load_count $net] >= $fanout_limit} break
             lassign [lindex $candidate 1] spare inputs
             set spares [lsearch -all -inline -not -exact $spares [lindex $candidate 1]]
+            set inputs [lsort -decreasing -command {apply {{a b} {
+                expr {[gate_area $a] < [gate_area $b] ? -1 : ([gate_area $a] > [gate_area $b] ? 1 : 0)}
+            }}} $inputs]
             $spare setDoNotTouch 0
+            set names {}
             foreach iterm $inputs {
+                if {$added >= $needed || [load_count $net] >= $fanout_limit} break
                 set tie [$iterm getNet]
                 $tie setDoNotTouch 0
                 $iterm disconnect
@@ -137,12 +162,13 @@ for {set round 1} {$round <= 3} {incr round} {
                 $tie setDoNotTouch 1
                 dict set touched [$tie getName] 1
                 set added [expr {$added + [gate_area $iterm]}]
+                lappend names [[$iterm getMTerm] getName]
             }
             $spare setDoNotTouch 1
-            puts "antenna: $pin_name ratio $ratio, inputs of [$spare getName] added"
+            puts "antenna: $pin_name ratio $ratio, [$spare getName] inputs $names added, [load_count $net] loads"
         }
         if {$added < $needed} {
-            stage_fail "no unused spare left for $pin_name"
+            stage_fail "no unused spare left for $pin_name within the fanout limit of $fanout_limit"
         }
         dict set touched $net_name 1
     }

@@ -34,6 +34,7 @@ HELD_PORTS = {"scan_en": 0, "scan_mode": 0}
 # A cut is taken only on a net whose signature is neither almost always 0 nor
 # almost always 1, since two rare functions can agree on every pattern.
 CUT_MIN_ONES = WIDTH // 64
+FANOUT_LIMIT = 8
 
 SPARE_KINDS = {
     "NAND": ("sg13g2_nand2_1", ["A", "B"], "Y"),
@@ -730,6 +731,24 @@ def main():
     edits = []
     new_nets = {}
 
+    # A base net takes a new load only below the kit's fanout limit of 8, so
+    # each cone input goes to the nearest of its equal base nets with room.
+    added_loads = {}
+
+    def load_count(net):
+        count = sum(1 for iterm in base.net_objects[net].getITerms()
+                    if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() != "OUTPUT")
+        count += sum(1 for bterm in base.net_objects[net].getBTerms() if bterm.getIoType() == "OUTPUT")
+        return count + added_loads.get(net, 0)
+
+    def take_base_net(candidates, consumer_place):
+        room = [candidate for candidate in candidates if load_count(candidate) < FANOUT_LIMIT]
+        if not room:
+            fail(f"every base net equal to {candidates[0]} has {FANOUT_LIMIT} loads or more")
+        net = min(room, key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), consumer_place), candidate))
+        added_loads[net] = added_loads.get(net, 0) + 1
+        return net
+
     def net_for_bit(bit, consumer_place):
         if bit in ("0", "1"):
             groups = sorted(spares, key=lambda spare: distance(base.places[spare], consumer_place))
@@ -749,7 +768,7 @@ def main():
                 net = label_of_input[name]
                 entry = patch_inputs[net]
                 if entry[0] == "base":
-                    return min(entry[1], key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), consumer_place), candidate))
+                    return take_base_net(entry[1], consumer_place)
                 if entry[0] == "spare":
                     spare = new_flops[entry[1]]["spare"]
                     return base.cells[spare][1]["Q"]
@@ -786,7 +805,7 @@ def main():
         if reset is not None:
             candidates = by_value[new_values[reset]]
             place = base.places[flop["spare"]]
-            net = min(candidates, key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), place), candidate))
+            net = take_base_net(candidates, place)
             edits.append(("connect", flop["spare"], "RESET_B", net))
 
     # The base with the plan applied must give the patched synthesis's next
