@@ -78,7 +78,9 @@
    "+test=bubbles",
    "+test=nears",
    "+test=mixed",
-   "+test=surge"
+   "+test=surge",
+   "+test=downlink",
+   "+test=resync"
   ]
  },
  "spec": "doc/specification.rst",

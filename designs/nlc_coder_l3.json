@@ -79,7 +79,9 @@
    "+test=bubbles",
    "+test=nears",
    "+test=mixed",
-   "+test=surge"
+   "+test=surge",
+   "+test=downlink",
+   "+test=resync"
   ],
   "defines": [
    "NLC_CODER_L3"

@@ -92,3 +92,11 @@ models there, because Verilator evaluates their flip-flop UDPs while the
 clock is high, so in a two-flop shift register the second flop takes the new
 value of the first. The SRAM is the kit's behavioral model, whose read data
 comes 3 ns after the falling edge of the read clock.
+
+``make sky130-bench`` (``scripts/sky130_bench``) builds the testbench on the
+RTL with the sky130 wrappers, the same SRAM model and the same clock gate
+model, and runs ``test=downlink`` there. That run holds ``clk_dl`` high
+just after a FIFO read and also runs it at 11.7 MHz. The kit's macro reads
+its array on the falling edge, so a slow or stopped read clock must not let
+the writer replace the word being read. The build takes about 25 s and the
+run about 7 s. A missing tool, kit file or design file fails the target.

@@ -571,12 +571,13 @@ def pack_line(header, codes, lengths):
 
 @dataclass
 class Settings:
-    """One settings set; the defaults are the register reset values."""
+    """One settings set; the defaults are the register reset values, except ENABLE."""
     bounds: tuple = (0, 2, 4)
     budget: int = 0x400
     threshold: int = 0x2000
     restart: int = 0x10
     lanes: int = 3
+    enable: bool = True
 
     def __post_init__(self):
         self.bounds = tuple(self.bounds)
@@ -687,12 +688,18 @@ class Encoder:
         self.prev = None
         self.prev_prev0 = None
         self.dropping = False
+        self.held = False
         self.words = []
         self.records = []
 
-    def mark_loss(self):
-        """Output is lost here: words are dropped up to the next restart line."""
+    def mark_loss(self, held=False):
+        """Output is lost here: words are dropped up to the next restart line.
+
+        held: the write side is still in reset when the next line starts, so
+        that line is dropped too, even when it starts a restart interval.
+        """
         self.dropping = True
+        self.held = self.held or held
 
     def encode_line(self, samples, frame_start=False):
         """Code one line (2048 samples in sample order, or 512 pixels of 4)."""
@@ -745,12 +752,13 @@ class Encoder:
 
         # packing
         loss = False
-        if restart and self.dropping:
+        if restart and self.dropping and not self.held:
             loss = True
             self.dropping = False
         header = header_word(frame_start, restart, near, lane, loss, number)
         words = pack_line(header, codes[lane], lengths[lane])
         dropped = self.dropping
+        self.held = False
         if not dropped:
             self.words.extend(words)
 
@@ -797,7 +805,7 @@ def marker_error(position, eol, eof):
     return bool(eol or eof)
 
 
-def encode_stream(stream, settings=None, start_in_sync=False, loss_before=()):
+def encode_stream(stream, settings=None, start_in_sync=False, loss_before=(), loss_held=()):
     """Code a sample stream as the core sees it at the pixel port.
 
     stream: (sample, eol, eof) in order of acceptance. Lines are delimited
@@ -805,23 +813,58 @@ def encode_stream(stream, settings=None, start_in_sync=False, loss_before=()):
     including the next eof are discarded and the next sample starts a frame.
     start_in_sync models the state after a core reset (the first frame is
     discarded). loss_before: indices of coded lines before which output is
-    lost. settings is one Settings or a list taken per frame start (the last
-    one stays). A line left incomplete at the end of the stream gives no
-    words. Returns the Encoder, with .words and .records.
+    lost. loss_held: indices of coded lines that start while the downlink
+    reset is still asserted, so that they are dropped as well.
+
+    settings is one Settings or a list with one entry per capture (the last
+    one stays). A set is captured at the start of the stream, after each
+    frame's last line, after a line with a marker error and when the core
+    leaves IDLE. A captured set with enable False sends the core to IDLE
+    once the frame, or the discard after a marker error, has ended; the
+    next entry is then the set with ENABLE = 1 that ends IDLE, and the next
+    sample starts a frame. A line left incomplete at the end of the stream
+    gives no words. Returns the Encoder, with .words, .records and .idles,
+    the stream positions of the first sample taken after each IDLE.
     """
-    settings_list = settings if isinstance(settings, (list, tuple)) else [settings]
+    settings_list = list(settings) if isinstance(settings, (list, tuple)) else [settings]
     encoder = Encoder(settings_list[0])
+    encoder.idles = []
     loss_before = set(loss_before)
+    loss_held = set(loss_held)
+    captures = 0
+
+    def capture():
+        nonlocal captures
+        chosen = settings_list[min(captures, len(settings_list) - 1)]
+        captures += 1
+        if chosen is not None:
+            encoder.settings = chosen
+        return chosen is None or chosen.enable
+
+    def leave_idle(position):
+        encoder.idles.append(position)
+        if captures >= len(settings_list):
+            return False
+        if not capture():
+            raise ValueError("only a set with ENABLE = 1 ends IDLE")
+        return True
+
+    if not capture():
+        raise ValueError("the core leaves WAIT only with a set with ENABLE = 1")
     syncing = start_in_sync
+    idle_after_sync = False
     frame_start = True
-    frames_started = 0
     line = []
     error = False
-    for sample, eol, eof in stream:
+    for position, (sample, eol, eof) in enumerate(stream):
         if syncing:
             if eof:
                 syncing = False
                 frame_start = True
+                if idle_after_sync:
+                    idle_after_sync = False
+                    if not leave_idle(position + 1):
+                        break
             continue
         if marker_error(len(line), eol, eof):
             error = True
@@ -829,20 +872,20 @@ def encode_stream(stream, settings=None, start_in_sync=False, loss_before=()):
         if len(line) < LINE_SAMPLES:
             continue
 
-        if frame_start:
-            chosen = settings_list[min(frames_started, len(settings_list) - 1)]
-            if chosen is not None:
-                encoder.settings = chosen
-            frames_started += 1
-        if encoder.lines_coded in loss_before:
-            encoder.mark_loss()
+        if encoder.lines_coded in loss_before or encoder.lines_coded in loss_held:
+            encoder.mark_loss(held=encoder.lines_coded in loss_held)
         record = encoder.encode_line(line, frame_start)
         record.marker_error = error
         if error:
             syncing = True
             frame_start = True
+            idle_after_sync = not capture()
+        elif eof:
+            frame_start = True
+            if not capture() and not leave_idle(position + 1):
+                break
         else:
-            frame_start = bool(eof)
+            frame_start = False
         line = []
         error = False
     return encoder

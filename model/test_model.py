@@ -545,6 +545,69 @@ class Stream(unittest.TestCase):
         self.assertTrue(lines[4].loss)
         self.assertEqual(lines[4].samples, encoder.records[6].reconstruction)
 
+    def test_loss_held(self):
+        # a downlink reset still asserted as a frame starts drops that frame,
+        # and the next frame's first line carries the loss bit
+        rng = random.Random(54)
+        frames = [smooth_frame(rng, 2, step=6), smooth_frame(rng, 2, step=6)]
+        chosen = make_settings(restart=0)
+        held = encode_stream(self.stream(frames), chosen, loss_held=[0])
+        self.assertEqual([record.dropped for record in held.records], [True, True, False, False])
+        self.assertEqual([record.loss for record in held.records], [False, False, True, False])
+        self.assertEqual(held.words[0], 0xD5C10000)
+
+        # released before the frame starts: its first line carries the bit
+        before = encode_stream(self.stream(frames), chosen, loss_before=[0])
+        self.assertEqual([record.dropped for record in before.records], [False] * 4)
+        self.assertEqual([record.loss for record in before.records], [True, False, False, False])
+
+        # a second reset within the same loss gives one loss header
+        frames = [smooth_frame(rng, 4, step=6), smooth_frame(rng, 1, step=6)]
+        twice = encode_stream(self.stream(frames), chosen, loss_before=[1, 3])
+        self.assertEqual([record.dropped for record in twice.records], [False, True, True, True, False])
+        self.assertEqual([record.loss for record in twice.records], [False] * 4 + [True])
+
+    def test_disabled_set(self):
+        rng = random.Random(55)
+        frames = [smooth_frame(rng, 2, step=5), smooth_frame(rng, 1, step=5), smooth_frame(rng, 2, step=5)]
+        first = make_settings(bounds=(1, 3, 5), restart=0)
+        disabled = make_settings(bounds=(1, 3, 5), restart=0, enable=False)
+        second = make_settings(bounds=(4, 0, 2), restart=0)
+
+        # captured at the end of frame 0: IDLE before frame 1
+        encoder = encode_stream(self.stream(frames), [first, disabled, second])
+        self.assertEqual(encoder.idles, [2 * LINE_SAMPLES])
+        self.assertEqual([(record.frame, record.line_number) for record in encoder.records],
+                         [(0, 0), (0, 1), (1, 0), (2, 0), (2, 1)])
+        self.assertEqual([record.near for record in encoder.records], [1, 1, 0, 0, 0])
+
+        # frame 0 ends in a marker error: the set captured after the errored
+        # line sends the core to IDLE once frame 1 is discarded
+        samples = [list(item) for item in self.stream(frames)]
+        samples[LINE_SAMPLES + 700][1] = True
+        encoder = encode_stream(samples, [first, disabled, second])
+        self.assertEqual([record.marker_error for record in encoder.records], [False, True, False, False])
+        self.assertEqual(encoder.idles, [3 * LINE_SAMPLES])
+        self.assertEqual([record.frame_start for record in encoder.records], [True, False, True, False])
+        self.assertEqual([record.near for record in encoder.records[2:]], [0, 0])
+        lines = decode_words(encoder.words)
+        self.assertEqual(lines[2].samples, encoder.records[2].reconstruction)
+        self.assertEqual([line.near for line in lines], [1, 1, 0, 0])
+
+        # a marker error in a frame's first line: the discard ends at that
+        # frame's pix_eof, and IDLE follows
+        samples = [list(item) for item in self.stream(frames)]
+        samples[300][1] = True
+        encoder = encode_stream(samples, [first, disabled, second])
+        self.assertEqual(encoder.idles, [2 * LINE_SAMPLES])
+        self.assertEqual([record.frame for record in encoder.records], [0, 1, 2, 2])
+
+        # with no set after the disabled one the core stays idle
+        encoder = encode_stream(samples, [first, disabled])
+        self.assertEqual((len(encoder.records), encoder.idles), (1, [2 * LINE_SAMPLES]))
+        with self.assertRaises(ValueError):
+            encode_stream(samples, [disabled, first])
+
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser(add_help=False)

@@ -26,6 +26,14 @@ module nlc_coder_tb;
   localparam int EVENT_IDLE = 6;
   localparam int EVENT_LINES = 7;
   localparam int EVENT_DL_CLOCK_STOP = 8;
+  localparam int EVENT_WAIT = 9;
+  localparam int EVENT_CORE_RESET_ON = 12;
+  localparam int EVENT_CORE_RESET_OFF = 13;
+  localparam int EVENT_DL_RESET_ON = 14;
+  localparam int EVENT_DL_RESET_OFF = 15;
+  localparam int EVENT_DL_CLOCK_HOLD = 16;
+  localparam int EVENT_DL_PERIOD = 17;
+  localparam int EVENT_WORDS = 18;
 
   localparam int FLAG_STALLS_ALLOWED = 1;
   localparam int FLAG_DL_THROTTLE = 2;
@@ -57,6 +65,7 @@ module nlc_coder_tb;
   localparam int DL_RESTART_CYCLES = 8;
   localparam int SETTLE_CYCLES = 3000;
   localparam int STALL_LIMIT = 30000;
+  localparam int HOLD_SEARCH_CYCLES = 200000;
 
   // Inputs change this long after the clock edge, never on it, so neither
   // the RTL nor a zero-delay netlist can race the bench.
@@ -83,14 +92,16 @@ module nlc_coder_tb;
     forever #10.0 clk_fabric = ~clk_fabric;
   end
 
-  // clk_dl stops low while dl_clock_on is 0
+  // clk_dl stops low while dl_clock_on is 0, and high while dl_hold_high is 1
   bit dl_clock_on = 1;
+  bit dl_hold_high = 0;
+  realtime dl_half_period = 6.25;
 
   initial begin
     #4.4;
     forever begin
-      #6.25;
-      if (dl_clock_on || clk_dl)
+      #(dl_half_period);
+      if ((dl_clock_on || clk_dl) && !(dl_hold_high && clk_dl))
         clk_dl = ~clk_dl;
     end
   end
@@ -323,6 +334,9 @@ module nlc_coder_tb;
   logic [31:0] ready_random = 32'h2545F491;
   int ready_segment = 0;
   int ready_mode = 2;
+  int dl_streak = 0;
+  int hold_streak = 0;
+  bit hold_request = 0;
 
   always @(negedge clk_dl) begin
     dl_valid_sample = dl_valid;
@@ -394,6 +408,16 @@ module nlc_coder_tb;
         dl_pending = 1;
         dl_pending_data = dl_data_sample;
       end
+    end
+
+    // The clock is held high right after this edge, before it can fall.
+    if (dl_valid_sample && live && dl_ready)
+      dl_streak++;
+    else
+      dl_streak = 0;
+    if (hold_request && dl_streak >= hold_streak) begin
+      dl_hold_high = 1;
+      hold_request = 0;
     end
 
     // downlink readiness
@@ -632,12 +656,12 @@ module nlc_coder_tb;
       core_phase = $realtime - core_edge;
       dl_phase = $realtime - dl_edge;
       if (core_phase >= 0.5 && core_phase <= core_period / 2.0 - 0.5
-          && dl_phase >= 0.5 && dl_phase <= 6.25 - 0.5)
+          && (dl_hold_high || (dl_phase >= 0.5 && dl_phase <= dl_half_period - 0.5)))
         break;
     end
   endtask
 
-  task automatic core_reset(input int cycles, input int resume_word);
+  task automatic core_reset_on(input int resume_word);
     safe_moment();
     rst_core_n = 0;
     dl_pending = 0;
@@ -646,13 +670,21 @@ module nlc_coder_tb;
                      word_index, resume_word));
     $display("core reset at sample %0d after %0d words", sample_index, word_index);
     word_index = resume_word;
-    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic core_reset_off();
     safe_moment();
     rst_core_n = 1;
     since_core_release = 0;
   endtask
 
-  task automatic dl_reset(input int cycles, input int resume_word);
+  task automatic core_reset(input int cycles, input int resume_word);
+    core_reset_on(resume_word);
+    repeat (cycles) @(posedge clk_core);
+    core_reset_off();
+  endtask
+
+  task automatic dl_reset_on(input int resume_word);
     safe_moment();
     rst_dl_n = 0;
     dl_pending = 0;
@@ -662,10 +694,56 @@ module nlc_coder_tb;
     $display("downlink reset at sample %0d after %0d words; resuming at word %0d",
              sample_index, word_index, resume_word);
     word_index = resume_word;
-    repeat (cycles) @(posedge clk_dl);
+  endtask
+
+  task automatic dl_reset_off();
     safe_moment();
     rst_dl_n = 1;
     since_dl_release = 0;
+  endtask
+
+  task automatic dl_reset(input int cycles, input int resume_word);
+    dl_reset_on(resume_word);
+    repeat (cycles) @(posedge clk_dl);
+    dl_reset_off();
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      quiet_cycles = 0;
+    end
+  endtask
+
+  // Every expected word before the given one has left the block
+  task automatic wait_words(input int words);
+    wait (word_index >= words);
+  endtask
+
+  // clk_dl stays high after a rising edge that took a word, the last of a
+  // streak of at least streak taken words, so that the FIFO read issued at
+  // that edge waits for the clock. The core fills the FIFO meanwhile.
+  task automatic dl_clock_hold(input int cycles, input int streak);
+    int searched;
+    hold_streak = streak;
+    hold_request = 1;
+    searched = 0;
+    while (!dl_hold_high) begin
+      @(posedge clk_core);
+      searched++;
+      if (searched > HOLD_SEARCH_CYCLES)
+        fail($sformatf("no streak of %0d taken words for the downlink clock to stop on", streak));
+    end
+    $display("downlink clock held high at sample %0d after %0d words for %0d core cycles",
+             sample_index, word_index, cycles);
+    wait_cycles(cycles);
+    dl_hold_high = 0;
+    dl_streak = 0;
+  endtask
+
+  task automatic dl_period(input int period_ps);
+    dl_half_period = period_ps / 2000.0;
+    $display("downlink clock period %0.1f ns from sample %0d", period_ps / 1000.0, sample_index);
   endtask
 
   // The downlink clock stops, and the downlink reset is asserted and released
@@ -948,6 +1026,14 @@ module nlc_coder_tb;
       EVENT_IDLE: idle_check(int'(first));
       EVENT_LINES: lines_check(first, second);
       EVENT_DL_CLOCK_STOP: dl_clock_stop(int'(first), int'(second));
+      EVENT_WAIT: wait_cycles(int'(first));
+      EVENT_CORE_RESET_ON: core_reset_on(int'(first));
+      EVENT_CORE_RESET_OFF: core_reset_off();
+      EVENT_DL_RESET_ON: dl_reset_on(int'(first));
+      EVENT_DL_RESET_OFF: dl_reset_off();
+      EVENT_DL_CLOCK_HOLD: dl_clock_hold(int'(first), int'(second));
+      EVENT_DL_PERIOD: dl_period(int'(first));
+      EVENT_WORDS: wait_words(int'(first));
       default: fail($sformatf("unknown event type %0d", kind));
     endcase
   endtask

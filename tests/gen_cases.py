@@ -41,6 +41,14 @@ EVENT_STATUS = 5
 EVENT_IDLE = 6
 EVENT_LINES = 7
 EVENT_DL_CLOCK_STOP = 8
+EVENT_WAIT = 9
+EVENT_CORE_RESET_ON = 12
+EVENT_CORE_RESET_OFF = 13
+EVENT_DL_RESET_ON = 14
+EVENT_DL_RESET_OFF = 15
+EVENT_DL_CLOCK_HOLD = 16
+EVENT_DL_PERIOD = 17
+EVENT_WORDS = 18
 
 # header flags
 FLAG_STALLS_ALLOWED = 1
@@ -255,7 +263,7 @@ class Run:
         entry = self.sets[index]
         return model.Settings(bounds=entry["bounds"], budget=entry["budget"],
                               threshold=entry["threshold"], restart=entry["restart"],
-                              lanes=LANES)
+                              lanes=LANES, enable=bool(entry["enable"]))
 
     def line(self, values, eol=True, eof=False, gap=GAP, idle=None):
         """Append a line; gap is the idle time before its first sample."""
@@ -912,7 +920,266 @@ def mixed():
     return run
 
 
-RUNS = [workload, wrap, throttle, resets, markers, ahb, bubbles, nears, mixed, surge]
+# Downlink port: resets of the downlink side around core resets and frame
+# starts, and clk_dl held high or slow while the FIFO is full
+
+RESET_BOUNDS = (0, 2, 4)
+# the source's pause after a scenario, long enough for the last words to
+# leave, a core reset and the initialization after it
+SCENARIO_PAUSE = 8000
+
+
+def frame_tail(run, rng, base, count):
+    """The end of a frame that the core discards in SYNC."""
+    run.line(textured_line(rng, base, 30)[:count], eof=True, gap=SCENARIO_PAUSE)
+
+
+def loss_resume(run, since):
+    """Word index of the first line with the loss bit among the words from since on."""
+    return min(start for start, record in run.lines if record.loss and start >= since)
+
+
+def reset_events(run, at, resume, hold, downlink, release, dl_resume):
+    """A core reset of hold cycles at sample at, once every word before resume has left.
+
+    downlink is when the downlink reset starts: ("before", cycles) before
+    the core reset ends, ("after", cycles) after it, or ("sample", index).
+    It ends at sample release, and the words resume at dl_resume.
+    """
+    kind, value = downlink
+    run.event(EVENT_WORDS, at, resume)
+    run.event(EVENT_CORE_RESET_ON, at, resume)
+    if kind == "before":
+        run.event(EVENT_WAIT, at, hold - value)
+        run.event(EVENT_DL_RESET_ON, at, dl_resume)
+        run.event(EVENT_WAIT, at, value)
+        run.event(EVENT_CORE_RESET_OFF, at)
+    else:
+        run.event(EVENT_WAIT, at, hold)
+        run.event(EVENT_CORE_RESET_OFF, at)
+        if kind == "after":
+            run.event(EVENT_WAIT, at, value)
+            run.event(EVENT_DL_RESET_ON, at, dl_resume)
+        else:
+            run.event(EVENT_DL_RESET_ON, value, dl_resume)
+    run.event(EVENT_DL_RESET_OFF, release)
+
+
+def dl_pulse(run, at, cycles, resume):
+    run.event(EVENT_DL_RESET_ON, at, resume)
+    run.event(EVENT_WAIT, at, cycles)
+    run.event(EVENT_DL_RESET_OFF, at)
+
+
+def downlink():
+    rng = random.Random(1621)
+    base = [1500, 2500, 900, 3200]
+    run = Run("downlink")
+    # ENABLE = 1 and RESTART = 0, the other fields at their reset values
+    plain = run.settings(RESET_BOUNDS, 0x400, 0x2000, 0, irq_enable=STATUS_OUTPUT_LOSS)
+    busy = []
+    for _ in range(2):
+        bounds = tuple(rng.randint(0, 3) for _ in range(3))
+        busy.append(run.settings(bounds, rng.randint(300, 1500), rng.randint(0, 4000), rng.randint(1, 3),
+                                 irq_enable=STATUS_OUTPUT_LOSS))
+
+    def textured():
+        return textured_line(rng, base, rng.choice((20, 60, 150)))
+
+    def noise():
+        return [rng.randint(0, model.MAXVAL) for _ in range(LINE)]
+
+    def check_loss(at, expected):
+        run.event(EVENT_STATUS, at, STATUS_OUTPUT_LOSS if expected else 0, STATUS_OUTPUT_LOSS)
+
+    # Power-up, and a downlink reset in SYNC that lasts into the first coded
+    # line: frame P1 is dropped and P2 carries the loss bit
+    sacrificial(run, rng)
+    start_p1 = len(run.samples)
+    run.frame([textured(), textured()])
+    start_p2 = len(run.samples)
+    run.frame([textured()])
+
+    # Noise at random settings with dl_ready high. clk_dl stops high after
+    # a read while the core fills the FIFO, first from a light load and then
+    # with the FIFO full, and runs at 11.7 MHz for two lines.
+    start_d1 = len(run.samples)
+    run.frame([noise() for _ in range(4)])
+    start_d2 = len(run.samples)
+    run.frame([noise() for _ in range(4)])
+
+    powered = model.encode_stream(run.stream(0), [run.model_settings(i) for i in (plain, plain, busy[0], busy[1])],
+                                  start_in_sync=True, loss_held=[0])
+    run.expect(powered)
+    if powered.records[2].words[0] != 0xD5C10000:
+        raise SystemExit("downlink: frame P2 starts with %08x" % powered.records[2].words[0])
+    run.event(EVENT_DL_RESET_ON, 1000, loss_resume(run, 0))
+    run.event(EVENT_DL_RESET_OFF, start_p1 + 500)
+    check_loss(start_p1 + LINE + 1000, True)
+    check_loss(start_p2 + 1500, False)
+    run.event(EVENT_APPLY, start_p2 + 500, busy[0])
+    run.event(EVENT_DL_CLOCK_HOLD, start_d1 + 600, 30000, 1)
+    run.event(EVENT_DL_CLOCK_HOLD, start_d1 + LINE + 1800, 3000, 16)
+    run.event(EVENT_DL_CLOCK_HOLD, start_d1 + 2 * LINE + 900, 12000, 16)
+    run.event(EVENT_DL_PERIOD, start_d1 + 3 * LINE + 100, 85600)
+    run.event(EVENT_APPLY, start_d1 + 3 * LINE + 500, busy[1])
+    run.event(EVENT_DL_PERIOD, start_d2 + LINE, 12500)
+    run.event(EVENT_DL_CLOCK_HOLD, start_d2 + LINE + 1000, 6000, 16)
+    run.event(EVENT_APPLY, start_d2 + 3 * LINE + 500, plain)
+
+    # Case A: a core reset of 50 cycles, and a downlink reset from 300 cycles
+    # after its release, in the initialization, to 500 samples into frame
+    # A1. Frame A3 then has two short downlink resets, in its lines 0 and 2,
+    # with no restart line between them, and each sets OUTPUT_LOSS.
+    at = len(run.samples)
+    resume = len(run.words)
+    frame_tail(run, rng, base, 20)
+    starts = []
+    for lines in (2, 2, 4, 1):
+        starts.append(len(run.samples))
+        run.frame([textured() for _ in range(lines)])
+    scenario = model.encode_stream(run.stream(at), run.model_settings(plain), start_in_sync=True,
+                                   loss_held=[0], loss_before=[5, 7])
+    run.expect(scenario)
+    if [record.words[0] for record in scenario.records if record.loss] != [0xD5C10000] * 2:
+        raise SystemExit("downlink: case A gives other loss headers")
+    reset_events(run, at, resume, 50, ("after", 300), at + 520, loss_resume(run, resume))
+    second_loss = loss_resume(run, loss_resume(run, resume) + 1)
+    dl_pulse(run, starts[2] + 700, 2, second_loss)
+    dl_pulse(run, starts[2] + 2 * LINE + 900, 200, second_loss)
+    check_loss(starts[0] + LINE + 1000, True)
+    check_loss(starts[1] + LINE + 500, False)
+    check_loss(starts[2] + 1300, True)
+    check_loss(starts[2] + 2 * LINE + 1700, True)
+    check_loss(starts[3] + 1500, False)
+
+    # The downlink reset starts in the SYNC after a core reset, then twice
+    # in the core reset itself, 1 and 50 cycles before its release, and
+    # lasts into the first coded line. Last, one that starts in a core reset
+    # and ends in the SYNC after it loses nothing and sets neither.
+    for hold, tail, downlink_start, release, lost in ((12, 600, ("sample", 300), 1100, True),
+                                                      (60, 20, ("before", 1), 520, True),
+                                                      (60, 20, ("before", 50), 520, True),
+                                                      (50, 600, ("before", 20), 200, False)):
+        at = len(run.samples)
+        resume = len(run.words)
+        frame_tail(run, rng, base, tail)
+        starts = []
+        for lines in (2, 1):
+            starts.append(len(run.samples))
+            run.frame([textured() for _ in range(lines)])
+        scenario = model.encode_stream(run.stream(at), run.model_settings(plain), start_in_sync=True,
+                                       loss_held=[0] if lost else [])
+        run.expect(scenario)
+        if downlink_start[0] == "sample":
+            downlink_start = ("sample", at + downlink_start[1])
+        reset_events(run, at, resume, hold, downlink_start, at + release,
+                     loss_resume(run, resume) if lost else resume)
+        check_loss(starts[0] + LINE + 1000, lost)
+        if lost:
+            check_loss(starts[1] + 1500, False)
+        elif any(record.loss or record.dropped for record in scenario.records):
+            raise SystemExit("downlink: the last scenario loses output")
+
+    run.flags = FLAG_STALLS_ALLOWED
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("busy sets %s" % " ".join(str(run.sets[i]["bounds"]) for i in busy))
+    return run
+
+
+# Line and frame control: ENABLE = 0 captured after a line with a marker
+# error sends the core to IDLE once the discard that follows has ended
+
+def resync():
+    rng = random.Random(1717)
+    base = [800, 1900, 2700, 3500]
+    run = Run("resync")
+    irq = STATUS_MARKER_ERR
+    sets = {}
+    for name, bounds, budget, threshold, restart in (("first", (1, 3, 5), 600, 400, 2),
+                                                     ("second", (4, 0, 2), 500, 300, 0),
+                                                     ("third", (2, 5, 1), 700, 200, 3),
+                                                     ("fourth", (0, 6, 3), 400, 100, 1)):
+        sets[name] = run.settings(bounds, budget, threshold, restart, irq_enable=irq)
+        sets[name + "_off"] = run.settings(bounds, budget, threshold, restart, irq_enable=irq, enable=0)
+
+    def textured():
+        return textured_line(rng, base, rng.choice((15, 50, 120)))
+
+    def check_marker(at):
+        run.event(EVENT_STATUS, at, STATUS_MARKER_ERR, STATUS_MARKER_ERR)
+
+    # After power-up: the tail of a frame in SYNC, then frame A, whose
+    # second line has a stray pix_eol, frame B (discarded) and frame C. The
+    # set with ENABLE = 0 comes 1,000 samples into A.
+    run.line(textured()[:700], eof=True, gap=0)
+    start_a = len(run.samples)
+    run.frame([textured(), textured()])
+    run.samples[start_a + LINE + 900]["eol"] = True
+    start_b = len(run.samples)
+    run.frame([textured()])
+    start_c = len(run.samples)
+    run.frame([textured(), textured()])
+    run.event(EVENT_APPLY, start_a + 1000, sets["first_off"])
+    check_marker(start_b + 1000)
+    run.event(EVENT_IDLE, start_c, 3000)
+    run.event(EVENT_APPLY, start_c, sets["second"])
+    powered = model.encode_stream(run.stream(0), [run.model_settings(sets[name])
+                                                  for name in ("first", "first_off", "second")],
+                                  start_in_sync=True)
+    run.expect(powered)
+    idles = [start_c]
+
+    # A core reset, and the set with ENABLE = 0 in the SYNC after it. Frame
+    # F1 ends with pix_eof without pix_eol, F2 is discarded.
+    at = len(run.samples)
+    resume = len(run.words)
+    frame_tail(run, rng, base, 800)
+    start_f1 = len(run.samples)
+    run.frame([textured(), textured()])
+    run.samples[start_f1 + 2 * LINE - 1]["eol"] = False
+    start_f2 = len(run.samples)
+    run.frame([textured()])
+    start_f3 = len(run.samples)
+    run.frame([textured(), textured()])
+    run.event(EVENT_WORDS, at, resume)
+    run.event(EVENT_CORE_RESET, at, 12, resume)
+    run.event(EVENT_APPLY, at + 100, sets["second_off"])
+    check_marker(start_f2 + 1000)
+    run.event(EVENT_IDLE, start_f3, 3000)
+    run.event(EVENT_APPLY, start_f3, sets["third"])
+    idles.append(start_f3)
+
+    # Frame G has the marker error in its first line, and ENABLE = 0 comes
+    # before that line ends, so the discard ends at G's own pix_eof.
+    start_g = len(run.samples)
+    run.frame([textured(), textured(), textured()])
+    run.samples[start_g + 1500]["eol"] = True
+    start_h = len(run.samples)
+    run.frame([textured(), textured()])
+    run.event(EVENT_APPLY, start_g + 300, sets["third_off"])
+    check_marker(start_g + LINE + 1000)
+    run.event(EVENT_IDLE, start_h, 3000)
+    run.event(EVENT_APPLY, start_h, sets["fourth"])
+    idles.append(start_h)
+
+    captured = ("second", "second_off", "third", "third", "third_off", "fourth")
+    after = model.encode_stream(run.stream(at), [run.model_settings(sets[name]) for name in captured],
+                                start_in_sync=True)
+    run.expect(after)
+    modelled = powered.idles + [at + position for position in after.idles]
+    if modelled != idles:
+        raise SystemExit("resync: IDLE at samples %r, expected %r" % (modelled, idles))
+    errors = [record.marker_error for record in powered.records + after.records]
+    if sum(errors) != 3:
+        raise SystemExit("resync: %d lines with a marker error" % sum(errors))
+    run.status = (STATUS_APPLIED | STATUS_RUNNING, STATUS_ALL)
+    run.notes.append("lines %d + %d, IDLE at samples %s" % (len(powered.records), len(after.records),
+                                                           " ".join(str(i) for i in idles)))
+    return run
+
+
+RUNS = [workload, wrap, throttle, resets, markers, ahb, bubbles, nears, mixed, surge, downlink, resync]
 
 
 def explain(name, index):

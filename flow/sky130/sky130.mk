@@ -1,4 +1,4 @@
-# sky130 reference synthesis, port-table and reset checks
+# sky130 reference synthesis and bench, port-table and reset checks
 
 DESIGN ?= nlc_coder
 FLOW ?= flow/$(DESIGN)
@@ -28,7 +28,7 @@ endif
 SKY130_NETLIST = build/sky130/$(DESIGN).v
 IHP_NETLIST ?= build/$(DESIGN)/1_synth.v
 
-.PHONY: sky130 sky130-workload check-port-table check-port-table-negative reset-sim reset-sim-negative
+.PHONY: sky130 sky130-workload sky130-bench check-port-table check-port-table-negative reset-sim reset-sim-negative
 
 sky130: $(SKY130_NETLIST)
 	cat $(SKY130_REPORTS)/summary.rpt
@@ -41,6 +41,12 @@ $(SKY130_NETLIST): flow/sky130/synth.tcl $(FLOW)/setup.tcl $(wildcard rtl/*.v rt
 
 sky130-workload: $(SKY130_NETLIST)
 	scripts/sky130_workload --netlist $(SKY130_NETLIST) --design $(BENCH_DESIGN) --out $(SKY130_REPORTS)/workload
+
+# Bench runs on the RTL with the sky130 wrappers and the kit's SRAM model
+SKY130_BENCH_TESTS ?= downlink
+SKY130_BENCH_OUT ?= $(SKY130_REPORTS)/bench
+sky130-bench: $(if $(filter nlc_coder_l3_eco1,$(DESIGN)),build/nlc_coder_l3_eco1/src/applied)
+	scripts/sky130_bench --design $(BENCH_DESIGN) --out $(SKY130_BENCH_OUT) $(foreach test,$(SKY130_BENCH_TESTS),--test $(test))
 
 check-port-table: $(IHP_NETLIST) $(SKY130_NETLIST)
 	scripts/check_port_table.py --table $(PORT_TABLE) --top $(SKY130_TOP) --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST)

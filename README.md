@@ -277,6 +277,7 @@ eco/, stage scripts in flow/nlc_coder_l3_eco1/).
 | `make check-port-table` | port table against both netlists |
 | `make reset-sim` | four-state reset simulation |
 | `make sky130-workload` | the workload run on the sky130 netlist |
+| `make sky130-bench` | the `downlink` bench run on the RTL with the sky130 wrappers (`SKY130_BENCH_TESTS` for other runs) |
 | `python3 tests/gen_cases.py` | regenerates the bench's vector files from the model (`--lanes 3`: tests/cases/l3 for `nlc_coder_l3`) |
 | `make insertion-cts` | insertion delay on the tree stage's database, with estimated wires |
 | `make DESIGN=nlc_coder_l3 spares`, `spare-report` | the spare check on every stage's database, and the spare report (`check-spares-negative`: a doctored list must fail) |
