@@ -44,9 +44,9 @@ set_false_path -hold -from $shadow_set -to [get_clocks clk_core]
 # acknowledges it, and the fabric side takes it (report registers, STATUS and
 # the interrupt) only after status_request has passed its synchronizer.
 # Revision 2's payload bit, hold_fallback, sits on the spare flop
-# spare_s08_r02_flop_a and keeps that name, so it is named here beside the
+# spare_s08_r01_flop_a and keeps that name, so it is named here beside the
 # rest of the set.
-set hold_set [get_cells {core.registers.hold_*_reg spare_s08_r02_flop_a}]
+set hold_set [get_cells {core.registers.hold_*_reg spare_s08_r01_flop_a}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $hold_set -to [get_clocks clk_fabric]
 # Same hold set paths as above: no hold check across unrelated clocks.
 set_false_path -hold -from $hold_set -to [get_clocks clk_fabric]

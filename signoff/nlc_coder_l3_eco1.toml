@@ -102,5 +102,5 @@ reason = "the shadow set stays unchanged from APPLY until the core's acknowledge
 
 [[crossing]]
 scheme = "qualified"
-from = ["core.registers.hold_*", "spare_s08_r02_flop_a"]
-reason = "the status hold set, hold_fallback included, stays unchanged from the core's request until the fabric's acknowledge returns, and the fabric takes it only on the synchronized request; hold_fallback is the spare flop spare_s08_r02_flop_a, which keeps its name"
+from = ["core.registers.hold_*", "spare_s08_r01_flop_a"]
+reason = "the status hold set, hold_fallback included, stays unchanged from the core's request until the fabric's acknowledge returns, and the fabric takes it only on the synchronized request; hold_fallback is the spare flop spare_s08_r01_flop_a, which keeps its name"

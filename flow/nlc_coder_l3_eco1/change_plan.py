@@ -455,6 +455,15 @@ def main():
     cone_cells = set()
     new_flops = {}      # new register -> spare flop
 
+    def base_loads(net):
+        count = sum(1 for iterm in base.net_objects[net].getITerms()
+                    if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() != "OUTPUT")
+        count += sum(1 for bterm in base.net_objects[net].getBTerms() if bterm.getIoType() == "OUTPUT")
+        return count
+
+    def has_room(candidates):
+        return any(base_loads(candidate) < FANOUT_LIMIT for candidate in candidates)
+
     def cut(net):
         if net in patch_inputs:
             return
@@ -466,11 +475,13 @@ def main():
         if driver is not None and driver[0] in added:
             patch_inputs[net] = ("spare", driver[0])
             return
-        if value in by_value:
+        # A cut needs a base net below the fanout limit, or else the cone
+        # goes one gate deeper.
+        if value in by_value and has_room(by_value[value]):
             patch_inputs[net] = ("base", by_value[value], False)
             return
         inverse = (~value) & MASK if value is not None else None
-        if inverse in by_value:
+        if inverse in by_value and has_room(by_value[inverse]):
             patch_inputs[net] = ("base", by_value[inverse], True)
             return
         if driver is None:
@@ -730,24 +741,45 @@ def main():
     # Connections
     edits = []
     new_nets = {}
+    buffer_spares = []
 
     # A base net takes a new load only below the kit's fanout limit of 8, so
     # each cone input goes to the nearest of its equal base nets with room.
     added_loads = {}
 
     def load_count(net):
-        count = sum(1 for iterm in base.net_objects[net].getITerms()
-                    if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() != "OUTPUT")
-        count += sum(1 for bterm in base.net_objects[net].getBTerms() if bterm.getIoType() == "OUTPUT")
-        return count + added_loads.get(net, 0)
+        return base_loads(net) + added_loads.get(net, 0)
+
+    # The last free load of a group of equal nets goes to a spare buffer,
+    # whose output then serves the group's further loads.
+    group_buffers = {}
 
     def take_base_net(candidates, consumer_place):
+        key = tuple(sorted(candidates))
+        if key in group_buffers and added_loads.get(group_buffers[key], 0) < FANOUT_LIMIT:
+            net = group_buffers[key]
+            added_loads[net] = added_loads.get(net, 0) + 1
+            return net
         room = [candidate for candidate in candidates if load_count(candidate) < FANOUT_LIMIT]
         if not room:
             fail(f"every base net equal to {candidates[0]} has {FANOUT_LIMIT} loads or more")
         net = min(room, key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), consumer_place), candidate))
         added_loads[net] = added_loads.get(net, 0) + 1
-        return net
+        if sum(FANOUT_LIMIT - load_count(candidate) for candidate in room) > 0 or key in group_buffers:
+            return net
+        choices = free.get("sg13g2_buf_4", [])
+        if not choices:
+            fail(f"no free spare sg13g2_buf_4 to buffer {candidates[0]}")
+        spare = min(choices, key=lambda spare: (distance(base.places[spare], consumer_place), spare))
+        choices.remove(spare)
+        buffer_net = f"eco1_{len(new_nets)}"
+        new_nets[("buffer", spare)] = buffer_net
+        edits.append(("connect", spare, "A", net))
+        edits.append(("connect", spare, "X", buffer_net))
+        buffer_spares.append(spare)
+        group_buffers[key] = buffer_net
+        added_loads[buffer_net] = 1
+        return buffer_net
 
     def net_for_bit(bit, consumer_place):
         if bit in ("0", "1"):
@@ -878,8 +910,12 @@ def main():
         for name, kind, connections in order:
             x, y = base.places[assignment[name]]
             handle.write(f"  {kind:5s} {plain(assignment[name]):26s} ({x / dbu:8.1f} {y / dbu:8.1f})\n")
+        handle.write(f"Spare buffers for nets at the fanout limit: {len(buffer_spares)}\n")
+        for spare in buffer_spares:
+            x, y = base.places[spare]
+            handle.write(f"  BUF   {plain(spare):26s} ({x / dbu:8.1f} {y / dbu:8.1f})\n")
         handle.write(f"\nConnections: {len(edits)}, new nets: {len(new_nets)}\n")
-    print(f"change_plan: {len(new_flops)} spare flops and {len(assignment)} spare gates, {len(edits)} connections")
+    print(f"change_plan: {len(new_flops)} spare flops, {len(assignment)} spare gates and {len(buffer_spares)} spare buffers, {len(edits)} connections")
 
 
 if __name__ == "__main__":
