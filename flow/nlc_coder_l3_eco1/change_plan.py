@@ -35,6 +35,9 @@ HELD_PORTS = {"scan_en": 0, "scan_mode": 0}
 # almost always 1, since two rare functions can agree on every pattern.
 CUT_MIN_ONES = WIDTH // 64
 FANOUT_LIMIT = 8
+# The antenna stage pads long nets with spare inputs, so the plan leaves
+# three loads of every net free for it.
+PLAN_FANOUT = FANOUT_LIMIT - 3
 
 SPARE_KINDS = {
     "NAND": ("sg13g2_nand2_1", ["A", "B"], "Y"),
@@ -462,7 +465,7 @@ def main():
         return count
 
     def has_room(candidates):
-        return any(base_loads(candidate) < FANOUT_LIMIT for candidate in candidates)
+        return any(base_loads(candidate) < PLAN_FANOUT for candidate in candidates)
 
     def cut(net):
         if net in patch_inputs:
@@ -756,16 +759,18 @@ def main():
 
     def take_base_net(candidates, consumer_place):
         key = tuple(sorted(candidates))
-        if key in group_buffers and added_loads.get(group_buffers[key], 0) < FANOUT_LIMIT:
+        if key in group_buffers and added_loads.get(group_buffers[key], 0) < PLAN_FANOUT:
             net = group_buffers[key]
             added_loads[net] = added_loads.get(net, 0) + 1
             return net
-        room = [candidate for candidate in candidates if load_count(candidate) < FANOUT_LIMIT]
+        room = [candidate for candidate in candidates if load_count(candidate) < PLAN_FANOUT]
         if not room:
-            fail(f"every base net equal to {candidates[0]} has {FANOUT_LIMIT} loads or more")
+            room = [min(candidates, key=lambda candidate: (load_count(candidate), candidate))]
+            if load_count(room[0]) >= FANOUT_LIMIT:
+                fail(f"every base net equal to {candidates[0]} has {FANOUT_LIMIT} loads or more")
         net = min(room, key=lambda candidate: (distance(base_net_place(candidate) or (0, 0), consumer_place), candidate))
         added_loads[net] = added_loads.get(net, 0) + 1
-        if sum(FANOUT_LIMIT - load_count(candidate) for candidate in room) > 0 or key in group_buffers:
+        if sum(PLAN_FANOUT - load_count(candidate) for candidate in room) > 0 or key in group_buffers:
             return net
         choices = free.get("sg13g2_buf_4", [])
         if not choices:
