@@ -393,7 +393,7 @@ picture_routed: $(BUILD)/6_final.odb
 ifeq ($(DESIGN),nlc_coder_l3_eco1)
 CI_CHECKS := model-test bench
 else
-CI_CHECKS := model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative
+CI_CHECKS := model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative sky130-bench
 endif
 ifeq ($(DESIGN),nlc_coder_l3)
 CI_CHECKS += $(BUILD)/spares/3_place.ok check-spares-negative

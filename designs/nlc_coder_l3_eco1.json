@@ -80,8 +80,8 @@
    "+test=nears",
    "+test=mixed",
    "+test=surge",
-   "+test=fallback",
-   "+test=fallback_resets"
+   "+test=fallback +then=fallback_resets",
+   "+test=downlink +then=resync"
   ],
   "defines": [
    "NLC_CODER_L3"
