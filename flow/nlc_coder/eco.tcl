@@ -62,6 +62,45 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+
+# Scan chain heads
+# Each scan input reaches the first flop of its chain through its port
+# buffer alone, against the clock's full insertion, and the repair above
+# reads the functional constraints only, so a head beside its pin misses
+# hold in shift mode. Every head gets a delay cell in front of its SCD pin.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set heads 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    # The port's net and the nets behind its buffers
+    set nets [list [$bterm getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SCD"} continue
+            set flop [$iterm getInst]
+            set delay [odb::dbInst_create $block $delay_master scan_head_delay_$heads]
+            set delayed [odb::dbNet_create $block scan_head_$heads]
+            $iterm disconnect
+            $iterm connect $delayed
+            [$delay findITerm A] connect $net
+            [$delay findITerm X] connect $delayed
+            $delay setLocation {*}[$flop getLocation]
+            $delay setPlacementStatus PLACED
+            puts "eco: delay cell before [$flop getName]/SCD"
+            incr heads
+        }
+    }
+}
+if {$heads != [llength [get_ports scan_in*]]} {
+    stage_fail "$heads chain heads found for [llength [get_ports scan_in*]] scan inputs"
+}
 # Resized cells are unlocked, since a wider cell overlapped its locked
 # neighbours and legalization could move neither (DPL-0033). New and
 # resized cells keep a site clear on each side: a hold buffer that abutted
