@@ -425,6 +425,9 @@ def main():
             continue
         if base.net_objects[net].getSigType() == "CLOCK":
             continue
+        # A port's own net stays with its port buffer
+        if any(True for _ in base.net_objects[net].getBTerms()):
+            continue
         by_value.setdefault(value, []).append(net)
 
     # Spare flops for the new registers, by clock
