@@ -17,20 +17,20 @@ nlc_coder,timed_endpoints,26906
 nlc_coder,wire_length_um,2.91065e+06
 nlc_coder_l3,bench_line_cycles,2816
 nlc_coder_l3,bench_stall_cycles,0
-nlc_coder_l3,cell_area_um2,1.06306e+06
+nlc_coder_l3,cell_area_um2,1.061e+06
 nlc_coder_l3,core_area_um2,6.3662e+06
 nlc_coder_l3,core_aspect,1.50004
 nlc_coder_l3,die_area_um2,6.47828e+06
 nlc_coder_l3,excepted_endpoints,552
 nlc_coder_l3,exceptions,19
-nlc_coder_l3,hold_slack_ns,0.089978
+nlc_coder_l3,hold_slack_ns,0.079672
 nlc_coder_l3,max_delays_ns,19.708
 nlc_coder_l3,period_ns,9.708
-nlc_coder_l3,power_mw,101.216
-nlc_coder_l3,setup_slack_ns,0.301061
-nlc_coder_l3,synth_cells,48265
-nlc_coder_l3,timed_endpoints,31849
-nlc_coder_l3,wire_length_um,3.98706e+06
+nlc_coder_l3,power_mw,101.137
+nlc_coder_l3,setup_slack_ns,0.314671
+nlc_coder_l3,synth_cells,48174
+nlc_coder_l3,timed_endpoints,32154
+nlc_coder_l3,wire_length_um,3.99966e+06
 nlc_coder_l3_eco1,bench_line_cycles,2816
 nlc_coder_l3_eco1,bench_stall_cycles,0
 nlc_coder_l3_eco1,cell_area_um2,1.06306e+06
