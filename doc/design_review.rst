@@ -104,8 +104,8 @@ placement. About 120 spare flip-flops are                 are not, and every spa
 clock sinks, and the tree builder stops with              detailed placement. A check after each stage     check-spares-negative in CI), and
 ODB-0370 on a don't-touch sink, so the base               confirms that every ``spare_`` cell is still     the base's sign-off runs signoff-l3-4 and
 never reaches routing.                                    there and unmoved.                               signoff-l3-5
-E2. The choice for line 10 comes at gap cycle    serious  A decision flag is loaded at the choice, a       bench runs ``test=fallback`` and
-68, one cycle after line 9's status transfer              pending flag is set from it at that line's own   ``test=fallback_resets`` of revision 2
+E2. The choice for line 10 comes at gap cycle    serious  A decision flag is loaded at the choice, a       bench run ``test=fallback,then=``
+68, one cycle after line 9's status transfer              pending flag is set from it at that line's own   ``fallback_resets`` of revision 2
 is requested. A flag set at the choice raises             end and merges with later transfers like the     (core reset in the gap, loss event,
 ``sts_irq`` about 650 cycles early with line 9            marker and loss events, and a payload bit rides  fabric reset across the line end), each
 in LINE_COUNT, stays set when a core reset                in the held set: three core flip-flops.          checking FALLBACK and LINE_COUNT

@@ -12,109 +12,93 @@ pin positions and the clock arrival differ. These notes
 give what the chip level needs from each block and what the blocks expect
 of the chip. Where a section gives one figure, it holds for both.
 
-Release 2.1 gives ``nlc_coder_l3`` spare cells and hands off its revision
-2, made on them in metal only. The section "Release 2.1: spare cells and
-revision 2" below gives its figures wherever they differ, and the other
-sections keep ``nlc_coder_l3``'s release 2.0 figures, which its outline,
-pins, orientation, halos, port budgets and resets share.
+Release 2.2 lays both blocks out again from RTL that mends three faults at
+the ports (the README lists them), and makes ``nlc_coder_l3``'s revision 2
+again on the new base in metal only. The section "Spare cells and revision
+2" below gives the derivative's figures by revision. The sections on
+outline, pins, orientation, halos, power grid and port budgets hold for both
+revisions, whose outline, pins and supply stripes are the same.
 
 Figures are labelled with the run that measured them. ``nlc_coder``'s
-hand-off database is route-5 (runs/signoff-6.rst), rebuilt from synthesis
-in a clean build folder with stage inputs equal to route-4's and to the
-release commit's, and signed off by signoff-6. Every stage of route-5 gave
-route-4's figures. ``nlc_coder_l3``'s is the database of route-l3-1 after its
-timing ECO (runs/route-l3-1.rst), signed off by signoff-l3-2
-(runs/signoff-l3-2.rst). The views and their checks were built from these
-databases at the release commit. ``make DESIGN=... signoff views
-check-timing-model`` refreshes them from a later database.
+hand-off database is route-6 (runs/route-6.rst), signed off by signoff-8.
+``nlc_coder_l3``'s base is route-l3-3 (runs/route-l3-3.rst), signed off by
+signoff-l3-6, and its revision 2 is eco1-2 (runs/eco1-2.rst), signed off by
+signoff-eco1-3. The views of all three were built from these databases with
+``make DESIGN=... views check-timing-model``. Sections that name an earlier
+run keep that run's figures, where the release 2.2 runs did not measure
+them again.
 
 Choosing a block
 ----------------
 
 =========================================== ============================= =============================
-figure                                      ``nlc_coder``                 ``nlc_coder_l3``
+figure                                      ``nlc_coder``                 ``nlc_coder_l3`` revision 2
 =========================================== ============================= =============================
 candidate lanes (bounds coded a line)       2                             3
 SRAM macros                                 7                             9
-logic cells (size check)                    34,295                        45,048
+logic cells (size check)                    34,042                        45,227
 block outline (um)                          2,759.04 x 1,848.42           3,110.40 x 2,082.78
 block area                                  5.100 mm2                     6.478 mm2
-power on the workload, typical              70.2 mW                       99.7 mW
-supply current at 1.20 V                    58.5 mA                       83.1 mA
-``clk_core`` insertion, slow (min to max)   1.537 to 2.290 ns             1.657 to 2.273 ns
-mean ``clk_core`` arrival, slow             2.033 ns                      1.848 ns
-smallest setup margin (slow, func)          +0.212 ns                     +0.197 ns
-smallest hold margin (fast, shift)          +0.038 ns                     +0.041 ns
-smallest hold margin (fast, func)           +0.101 ns                     +0.094 ns
-longest scan chain                          963 flip-flops                1,148 flip-flops
+power on the workload, typical              70.4 mW                       101.1 mW
+``clk_core`` insertion, slow (min to max)   1.660 to 2.313 ns             1.659 to 2.145 ns
+mean ``clk_core`` arrival, slow             2.053 ns                      1.847 ns
+smallest setup margin (slow, func)          +0.325 ns                     +0.315 ns
+smallest hold margin (fast, shift)          +0.102 ns                     +0.079 ns
+smallest hold margin (fast, func)           +0.102 ns                     +0.072 ns
+longest scan chain                          963 flip-flops                1,169 flip-flops
 throughput                                  a line every 2,816 cycles     a line every 2,816 cycles
-sign-off runs                               signoff-6, signoff-7          signoff-l3-2, signoff-l3-3
+sign-off run                                signoff-8                     signoff-eco1-3
 =========================================== ============================= =============================
 
 Both code one sample per core cycle and deliver the same stream format.
 The third lane gives the rate controller a third bound to choose from on
 every line, so the coded size follows the line budget in finer steps. It
-costs 42% more power and 27% more area. Insertion delays count registers
-and SRAM clock pins, from the clock edge at the pin with its
+costs 44% more power and 27% more area. Insertion delays count
+registers and SRAM clock pins, from the clock edge at the pin with its
 ``sg13g2_buf_4`` driver and 5% OCV.
 
-Release 2.1: spare cells and revision 2
----------------------------------------
+Spare cells and revision 2
+--------------------------
 
-A flight chip is changed after tape-out in metal alone, so release 2.1
-gives ``nlc_coder_l3`` a base layout with spare cells and proves it with
-one functional change made on them. Revision 2 adds STATUS bit 3
-(FALLBACK), its enable in IRQ_ENABLE and a new ID (doc/interface.rst). The
-coded output is the same in both revisions. ``nlc_coder`` has no spares and
-stays as released in 2.0.
+A flight chip is changed after tape-out in metal alone, so
+``nlc_coder_l3``'s base layout carries spare cells, and revision 2 is one
+functional change made on them. Revision 2 adds STATUS bit 3 (FALLBACK),
+its enable in IRQ_ENABLE and a new ID (doc/interface.rst). The coded output
+is the same in both revisions. ``nlc_coder`` has no spares.
 
-=============================== ============ ================================ ===============================
-block and revision              ID           database                         sign-off runs
-=============================== ============ ================================ ===============================
-``nlc_coder``                   0x4E4C4301   route-5                          signoff-6, signoff-7
-``nlc_coder_l3`` revision 1     0x4E4C4301   route-l3-2, with spare groups    signoff-l3-4, signoff-l3-5
-``nlc_coder_l3`` revision 2     0x4E4C4302   eco1-1, metal only on route-l3-2 signoff-eco1-1, signoff-eco1-2
-=============================== ============ ================================ ===============================
+=============================== ============ ================================== ================
+block and revision              ID           database                           sign-off run
+=============================== ============ ================================== ================
+``nlc_coder``                   0x4E4C4301   route-6                            signoff-8
+``nlc_coder_l3`` revision 1     0x4E4C4301   route-l3-3, with spare groups      signoff-l3-6
+``nlc_coder_l3`` revision 2     0x4E4C4302   eco1-2, metal only on route-l3-3   signoff-eco1-3
+=============================== ============ ================================== ================
 
 A chip takes revision 2. Its outline, pins, supply stripes, port budgets
 and resets are revision 1's, and its base layers (every cell and the fill)
 are exactly revision 1's, as the sign-off command's [frozen] check shows
-(no cell added, removed, moved or resized, 291 nets rerouted). Software
-tells the revisions apart by ID. ``make DESIGN=nlc_coder_l3_eco1 views``
-builds its hand-off set into build/nlc_coder_l3_eco1/views, with the files
-named as the derivative's (``nlc_coder_l3.gds`` and so on) and the same GDS
-top cell and netlist top module, ``nlc_coder_l3``.
+(no cell added, removed, moved or resized, 273 nets rerouted). Software tells the revisions apart by ID. ``make
+DESIGN=nlc_coder_l3_eco1 views`` builds its hand-off set into
+build/nlc_coder_l3_eco1/views, with the files named as the derivative's
+(``nlc_coder_l3.gds`` and so on) and the same GDS top cell and netlist top
+module, ``nlc_coder_l3``.
 
-Neither revision is signed off in release 2.1. Revision 2 misses the
-fanout limit of 8 at 11 pins (worst 11), because its plan and its antenna
-stage add loads to base nets without counting fanout, and revision 1's only
-failing item is the extracted parasitics of one spare tie net that its own
-routing and LVS checks find whole (the README lists both). Revision 2's
-views and their timing-model check were not built. Until revision 2 is
-signed off, release 2.0's ``nlc_coder_l3`` is the last signed-off layout of
-the derivative.
+=========================================== ================ ================
+figure                                      revision 2       revision 1
+=========================================== ================ ================
+smallest setup margin (slow, func)          +0.315 ns        +0.315 ns
+smallest hold margin (fast, func)           +0.072 ns        +0.080 ns
+smallest hold margin (fast, shift)          +0.079 ns        +0.080 ns
+``clk_core`` insertion, slow (ns)           1.659 to 2.145   1.659 to 2.145
+mean ``clk_core`` arrival, slow             1.847 ns         1.847 ns
+pixel-port registers, spread                0.072 ns         0.070 ns
+power on the workload, typical              101.1 mW         101.1 mW
+logic cells (size check)                    45,227           44,957
+longest scan chain (flip-flops)             1,169            1,169
+=========================================== ================ ================
 
-The figures below come from signoff-eco1-2 and signoff-l3-5, with the
-insertion delay from the project's insertion script in signoff-eco1-1 and
-signoff-l3-4.
-
-=========================================== ================ ================ ================
-figure                                      revision 2       revision 1       release 2.0
-=========================================== ================ ================ ================
-smallest setup margin (slow, func)          +0.299 ns        +0.301 ns        +0.197 ns
-smallest hold margin (fast, func)           +0.082 ns        +0.090 ns        +0.094 ns
-smallest hold margin (fast, shift)          +0.082 ns        +0.090 ns        +0.041 ns
-``clk_core`` insertion, slow (ns)           1.691 to 2.176   1.688 to 2.176   1.657 to 2.273
-mean ``clk_core`` arrival, slow             1.933 ns         1.931 ns         1.848 ns
-pixel-port registers, spread                0.064 ns         0.069 ns         0.178 ns
-power on the workload, typical              101.2 mW         101.2 mW         99.7 mW
-logic cells (size check)                    44,996           45,048           45,048
-longest scan chain (flip-flops)             1,168            1,168            1,148
-=========================================== ================ ================ ================
-
-The base's mean ``clk_core`` arrival is 0.083 ns later than release 2.0's,
-so a chip that moves from release 2.0's ``nlc_coder_l3`` to revision 2
-moves its deserializer's clock by that much.
+Revision 2's spare buffers and padded gates leave the base's clock tree
+untouched, so its arrivals are the base's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -149,23 +133,29 @@ kind                   clock          count  used   free
 ``sg13g2_sdfrbpq_1``   ``clk_core``   123    3      120
 ``sg13g2_sdfrbpq_1``   ``clk_fabric`` 13     2      11
 ``sg13g2_sdfrbpq_1``   ``clk_dl``     6      0      6
-``sg13g2_nand2_1``                    142    36     106
+``sg13g2_nand2_1``                    142    20     122
 ``sg13g2_nor2_1``                     142    9      133
-``sg13g2_inv_1``                      142    8      134
+``sg13g2_inv_1``                      142    14     128
 ``sg13g2_mux2_1``                     71     4      67
-``sg13g2_xor2_1``                     71     1      70
-``sg13g2_a21oi_1``                    71     5      66
-``sg13g2_o21ai_1``                    71     4      67
-``sg13g2_buf_4``                      71     0      71
+``sg13g2_xor2_1``                     71     2      69
+``sg13g2_a21oi_1``                    71     12     59
+``sg13g2_o21ai_1``                    71     6      65
+``sg13g2_buf_4``                      71     12     59
 tie cells                             142    0      142
-total                                 1,065  72     993
+total                                 1,065  84     981
 ====================== ============== ====== ====== ======
 
 The five flip-flops hold the decision flag (beside the rate controller),
 the pending flag, the payload bit of the status crossing (south band,
 ``clk_core``), FALLBACK and its enable (south band, ``clk_fabric``). The
-payload bit keeps its name, ``spare_s08_r02_flop_a``, and revision 2's
-crossing constraints name it beside the held set. Of the 72 spares used, 68 carry the change (5 flip-flops and 63 gates) and 4 carry no logic: their inputs pad four long nets over the antenna ratio with gate area, since a metal-only change may add no diode, and their outputs stay open (runs/eco1-1.rst).
+payload bit keeps its name, ``spare_s08_r01_flop_a``, and revision 2's
+crossing constraints name it beside the held set. Of the 84 spares used, 79
+carry the change: 5 flip-flops, 63 gates, and 11 buffers that take over the
+loads of base nets with no room left under the fanout limit, since the plan
+leaves three loads of every net it touches free for the antenna stage. Five
+gates carry no logic: one input of each pads a long net over the antenna
+ratio with gate area, because a metal-only change may add no diode, and
+their outputs stay open (runs/eco1-2.rst).
 
 Making the next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +180,7 @@ the revision it follows, and never by editing the frozen RTL or scripts.
    ECO route, the antenna stage and the wire-loss check follow.
 4. A new register that crosses a clock domain keeps its ``spare_`` name.
    Name it in the revision's crossing constraints and crossing list, as
-   revision 2 does for ``spare_s08_r02_flop_a``.
+   revision 2 does for ``spare_s08_r01_flop_a``.
 5. ``make DESIGN=nlc_coder_l3_eco1 signoff`` runs the sign-off command,
    the spare check and every own check on the changed block, and ``make
    DESIGN=nlc_coder_l3_eco1 views check-timing-model`` builds and checks
@@ -527,6 +517,10 @@ The check ran for both blocks at the release commit, with 147 figures
 compared for each: ``nlc_coder`` on route-5 (every figure within 10 ps and equal to route-4's) and
 ``nlc_coder_l3`` on its signed-off database (every figure within 10 ps,
 runs/views-l3-1.rst). The negative check failed as it must for both.
+At release 2.2 the check passed 147 of 147 figures for ``nlc_coder``
+(route-6), ``nlc_coder_l3`` (route-l3-3) and its revision 2 (eco1-2), and
+the negative check failed as it must. The tables below keep route-5's
+figures.
 
 .. table:: Port timing in ns, nlc_coder, route-5 database
 

@@ -780,8 +780,9 @@ IRQ_ENABLE[3] and leaves the core side alone, so a line's status that the
 fabric side has not yet taken arrives after the reset with its flag. A
 downlink reset does not touch the flag.
 
-The revision 2 bench has two runs of its own at three lanes, ``fallback``
-and ``fallback_resets``. After each line they read LINE_COUNT and STATUS,
+The revision 2 bench has two cases of its own at three lanes, ``fallback``
+and ``fallback_resets``, which run one after the other in one bench run
+with a full reset between them. After each line they read LINE_COUNT and STATUS,
 expect FALLBACK exactly on the model's fallback lines, and clear it:
 
 =========================================================== =================

@@ -53,3 +53,19 @@ nlc_coder_l3_eco1 eco1-1,c3e1664,no,GDS (extracted; metal-only change),0.299,0.0
 nlc_coder_l3 signoff-l3-4 (stopped),c3e1664,no,GDS (sign-off extraction; stopped in extra-rule DRC; FAIL parasitics),0.301,0.000,0.090,0,,3438799,signoff-l3-4.rst
 nlc_coder_l3_eco1 signoff-eco1-2 (release; stopped by OOM),05596d8,no,GDS (sign-off extraction; FAIL electrical fanout; no DRC or LVS),0.299,0.000,0.082,0,,3438799,signoff-eco1-2.rst
 nlc_coder_l3_eco1 signoff-eco1-1 (stopped),05596d8,no,GDS (sign-off extraction; FAIL electrical fanout; stopped before DRC and LVS),0.299,0.000,0.082,0,,3438799,signoff-eco1-1.rst
+route-6 place,781c443,no,placement,-0.130,-0.327,,,,,route-6.rst
+route-6 tree,781c443,no,clock tree,0.289,0.000,0.117,,,,route-6.rst
+route-6 global,781c443,no,global route,-0.783,-33.940,0.006,0,,,route-6.rst
+route-6 routed,781c443,no,routed (extracted; before ECO),0.351,0.000,-0.035,,0 (router),,route-6.rst
+route-6 final (first ECO),781c443,no,GDS (extracted; after ECO; shift hold -0.046 at a chain head in sign-off),0.315,0.000,0.102,0,0 (router),,route-6.rst
+signoff-8 (first; stopped),0bfc91f,no,GDS (sign-off extraction; FAIL hold shift -0.046 at a chain head),0.315,0.000,-0.046,0,,,route-6.rst
+route-6 final (chain-head ECO),9fda08e,no,GDS (extracted; after ECO),0.325,0.000,0.102,0,0 (router),,route-6.rst
+nlc_coder_l3 route-l3-3 place,781c443,no,placement,-2.357,-102.903,,,,,route-l3-3.rst
+nlc_coder_l3 route-l3-3 tree,781c443,no,clock tree,0.232,0.000,0.147,,,,route-l3-3.rst
+nlc_coder_l3 route-l3-3 global,781c443,no,global route,-0.785,-38.731,-0.002,0,,,route-l3-3.rst
+nlc_coder_l3 route-l3-3 routed,781c443,no,routed (extracted; before ECO),0.322,0.000,-0.074,,0 (router),,route-l3-3.rst
+nlc_coder_l3 route-l3-3 final,781c443,no,GDS (extracted; after ECO),0.315,0.000,0.080,0,0 (router),,route-l3-3.rst
+nlc_coder_l3 signoff-l3-6,b03234d,no,GDS (sign-off extraction; after ECO),0.315,0.000,0.080,0,0,1061001,signoff-l3-6.rst
+nlc_coder_l3_eco1 eco1-2,04670d9,no,GDS (extracted; metal-only change on route-l3-3),0.315,0.000,0.079,0,0 (router),,eco1-2.rst
+signoff-8,9fda08e,no,GDS (sign-off extraction; after ECO),0.325,0.000,0.102,0,0,842154,signoff-8.rst
+nlc_coder_l3_eco1 signoff-eco1-3,0b1fa31,no,GDS (sign-off extraction; metal-only change),0.315,0.000,0.072,0,0,,signoff-eco1-3.rst

@@ -81,7 +81,16 @@ proc worst {direction side port} {
     if {[llength $paths] == 0} {
         return ""
     }
-    return [lindex $paths 0]
+    # One path comes for each path group that the port reaches (a register's
+    # reset pin and a clock gate's enable are two), so the least slack is
+    # taken, not the first group's.
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
 }
 
 proc port_figures {suffix} {

@@ -11,16 +11,15 @@ closed flat on IHP SG13G2 with Metal1 to TopMetal1 as two blocks with
 identical ports, and is synthesized for sky130 only as a reference:
 
 - `nlc_coder_l3` carries the configuration that the requirements plan:
-  three lanes and nine SRAM macros (see "The two blocks" below). Since
-  release 2.1 its layout holds 71 spare groups, and its revision 2
-  (`nlc_coder_l3_eco1`), made on them in metal only, adds the FALLBACK
-  status bit. A chip takes revision 2 once it is signed off.
-- `nlc_coder` is the two-lane block with seven SRAM macros, released first
-  (1.0 and 1.1) and unchanged since release 2.0.
+  three lanes and nine SRAM macros (see "The two blocks" below). Its
+  layout holds 71 spare groups, and its revision 2 (`nlc_coder_l3_eco1`),
+  made on them in metal only, adds the FALLBACK status bit. A chip takes
+  revision 2.
+- `nlc_coder` is the two-lane block with seven SRAM macros.
 
 ![routed nlc_coder_l3](runs/nlc_coder_l3_route.png)
 
-The routed `nlc_coder_l3` base of release 2.1 (route-l3-2). Blue: the nine
+The routed `nlc_coder_l3` base of release 2.2 (route-l3-3). Blue: the nine
 SRAM macros, the three lanes' bank O in the bottom tier and bank E in the
 middle tier, and the line banks A and B and the output FIFO in the top
 tier. Orange: scan flip-flops. Grey: other logic cells. Green: buffers and
@@ -32,131 +31,126 @@ port on the east edge, and the AHB, status and scan ports on the south
 edge. The two-lane `nlc_coder` is drawn the same way in
 runs/nlc_coder_route.png.
 
-**Status: release 2.1, not signed off.** It gives `nlc_coder_l3` a base
-layout with spare groups (revision 1) and makes revision 2 on it in metal only:
-the sign-off command's [frozen] check shows no cell added, removed, moved
-or resized, and its equivalence check proves the changed layout against the
-patched RTL's own synthesis. Each revision misses one check. Revision 1's
-release run failed only the extracted parasitics of one spare tie net,
-which the same run's routing and LVS checks find whole (a 'tool:' row in
-signoff/pending). Revision 2's release run missed the fanout limit at 11
-pins, and was stopped by the out-of-memory killer before its rtl, LVS and
-DRC checks. The four runs, the misses and what stays open are under "Release
-2.1". Release 2.0 (commit ebcc1e0) stays the last signed-off release of
-both blocks, and signoff/pending holds the two rows.
+**Status: release 2.2, signed off.** Release 2.2 mends three faults seen at
+the ports: a downlink reset that went unreported after a core reset or
+within an earlier loss, ENABLE = 0 ignored when a frame ended in a marker
+error, and the sky130 FIFO wrapper, which let a slow or stopped `clk_dl`
+replace the word being read (runs/ports-1.rst). Both IHP blocks were laid
+out again from the mended RTL, revision 2 was made again on the new base in
+metal only, and each of the three layouts was signed off by `make signoff`
+(section "Release 2.2").
 
 ## Targets and results
 
 Both blocks are measured against the same targets, except the cell count and
-outline, which each block's locked limits give. The `nlc_coder_l3` columns
-are release 2.1's runs (signoff-eco1-1 and signoff-eco1-2 for revision 2,
-signoff-l3-4 and signoff-l3-5 for the base), and the `nlc_coder` column is
-release 2.0's (signoff-6 and signoff-7 at commit ebcc1e0), unless a row
-names another run.
+outline, which each block's locked limits give. The figures come from the
+`make signoff` runs of release 2.2: signoff-eco1-3 (revision 2, commit
+0b1fa31), signoff-l3-6 (revision 1, the base, commit b03234d) and
+signoff-8 (`nlc_coder`, commit 9fda08e), unless a row names another run.
 
-| target | specification | `nlc_coder_l3` revision 2 | `nlc_coder_l3` revision 1 | `nlc_coder` (release 2.0) |
+| target | specification | `nlc_coder_l3` revision 2 | `nlc_coder_l3` revision 1 | `nlc_coder` |
 |---|---|---|---|---|
 | throughput | one sample per cycle, a line every 2,816 cycles | line_cycles 2,816, stall_cycles 0 | line_cycles 2,816, stall_cycles 0 | line_cycles 2,816, stall_cycles 0 |
-| function, RTL | bit-exact against the reference model | 17 of 17 bench items, the FALLBACK cases among them (runs/function-eco1-1.rst); coverage 1,256 of 1,257 lines and 597 of 599 branches, mutants 28 of 30 and 19 of 20 caught (runs/function-eco1-1.rst); coverage and mutants passed again in signoff-eco1-2 | 15 of 15 bench items; coverage 99.92% of lines, 99.67% of branches; mutants 93.3% and 95% caught | 15 of 15 bench items; coverage 99.92% of lines, 99.67% of branches; mutants 90% and 90% caught (runs/mutants-1.rst) |
-| function, netlists | the workload passes on both netlists | gatesim 24 of 24; workload passes on revision 2's sky130 netlist | gatesim 20 of 20; workload passes on the sky130 netlist | the same |
-| metal-only change | [frozen]: base layers, placement, pins, outline, clock tree | 9 of 9 unchanged; 0 cells added, removed, moved or resized; 291 nets rerouted; equivalence with the patched RTL's synthesis 6 of 6 | | |
-| size | at most 64,000 cells (32,000 estimated) | 44,996 logic cells, 7,203 registers (patched synthesis) | 45,048 logic cells, 7,198 registers; 1,065 spare cells beside them | 34,295 logic cells, 6,085 registers |
-| outline | 3:2, 54% utilization | as revision 1 | core 3,090.24 x 2,060.10 um, die 3,110.40 x 2,082.78 um (6,478,279 um2, within its goal); 54.0% after routing | core 2,738.88 x 1,825.74 um; 53.8% after routing |
-| placement | worst setup no worse than `nlc_coder`'s -0.303 ns | as revision 1 | **missed**: -1.369 ns (runs/route-l3-2.rst) | -0.303 ns |
-| setup, slow, 5% OCV | WNS >= 0 | func +0.299 ns, shift +2.680 ns | func +0.301 ns, shift +6.250 ns | func +0.212 ns, shift +6.049 ns |
-| hold, slow and fast | >= 0 | func +0.311 / +0.082 ns; shift +0.311 / +0.082 ns | func +0.306 / +0.090 ns; shift +0.306 / +0.090 ns | func +0.354 / +0.101 ns; shift +0.158 / +0.038 ns |
-| slew, capacitance, fanout | kit and macro limits | **missed**: fanout over 8 at 11 pins (worst 11) | no miss (19 of 19) | no miss (19 of 19) |
-| parasitics | every loaded net extracted | 3 of 3 | **failed**: one spare tie net read in two parts, whole to routing and LVS ('tool:' row) | 3 of 3 |
-| core insertion delay | <= 2.7 ns at slow | 1.691 to 2.176 ns, mean 1.933 ns | 1.688 to 2.176 ns, mean 1.931 ns | 1.537 to 2.290 ns, mean 2.033 ns |
-| clock tree | | clocks check passed (22 of 22) | clock slew 57.8 ps, skew 0.465 ns, port skew 0.172 ns | clock slew 65.5 ps, skew 0.352 ns, port skew 0.124 ns |
+| function, RTL | bit-exact against the reference model | 17 of 17 bench items in 12 runs, `downlink` and `resync` among them; coverage 99.92% of lines, 99.67% of branches; mutants 93.3% and 95% caught | 17 of 17 bench items in 12 runs; coverage 99.92% of lines, 99.67% of branches; mutants 93.3% and 95% caught | 17 of 17 bench items in 12 runs; coverage 99.92% of lines, 99.67% of branches; mutants 90% and 90% caught |
+| function, netlists | the workload passes on both netlists | gatesim 24 of 24; workload passes on revision 2's sky130 netlist | gatesim 24 of 24; workload passes on the sky130 netlist | gatesim 24 of 24; workload passes on the sky130 netlist |
+| metal-only change | [frozen]: base layers, placement, pins, outline, clock tree | 9 of 9 unchanged; 0 cells added, removed, moved or resized; 273 nets rerouted; equivalence with the patched RTL's synthesis 6 of 6 | | |
+| size | at most 64,000 cells (32,000 estimated) | 45,227 logic cells, 7,206 registers (patched synthesis) | 44,957 logic cells, 7,201 registers; 1,065 spare cells beside them | 34,042 logic cells, 6,088 registers |
+| outline | 3:2, 54% utilization | as revision 1 | core 3,090.24 x 2,060.10 um, die 3,110.40 x 2,082.78 um; 54.0% after routing | core 2,738.88 x 1,825.74 um; 53.8% after routing |
+| placement | worst setup no worse than `nlc_coder`'s | as revision 1 | **missed**: -2.357 ns against -0.130 ns (runs/route-l3-3.rst) | -0.130 ns (runs/route-6.rst) |
+| setup, slow, 5% OCV | WNS >= 0 | func +0.315 ns, shift +4.131 ns | func +0.315 ns, shift +6.506 ns | func +0.325 ns, shift +6.255 ns |
+| hold, slow and fast | >= 0 | func +0.260 / +0.072 ns; shift +0.309 / +0.079 ns | func +0.307 / +0.080 ns; shift +0.307 / +0.080 ns | func +0.323 / +0.102 ns; shift +0.323 / +0.102 ns |
+| slew, capacitance, fanout | kit and macro limits | no miss (19 of 19) | no miss (19 of 19) | no miss (19 of 19) |
+| parasitics | every loaded net extracted | 3 of 3 | 3 of 3 | 3 of 3 |
+| core insertion delay | <= 2.7 ns at slow | 1.659 to 2.145 ns, mean 1.847 ns | 1.659 to 2.145 ns, mean 1.847 ns | 1.660 to 2.313 ns, mean 2.053 ns |
+| clock tree | | clock slew 64.1 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 57.2 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 65.0 ps, skew 0.374 ns, port skew 0.242 ns |
 | edges, layers | as specified | placement check passes (on the base's placed database) | placement check passes | placement check passes |
-| static IR drop | <= 3% per rail | 0.18% (2.19 mV) worst rail | 0.18% (2.19 mV) worst rail | 0.13% (1.58 mV) worst rail |
-| antennas | no net over the ratio | 0 nets (four padded with spare gate inputs) | 0 nets | 0 nets |
-| DRC, LVS | clean | LVS 11 of 11 (signoff-eco1-1); DRC **not run**, both runs were stopped before it ended | DRC 0 markers (main rules; the extra rules did not finish in signoff-l3-4), LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run); LVS 11 of 11 |
-| power | | 101.2 mW on the workload | 101.2 mW on the workload | 70.2 mW on the workload |
-| spare cells | | 72 used, 993 free | 1,065 in 71 groups (17,520 um2) | none |
-| timing models | agree with the flat block within 10 ps | not built | not built in release 2.1 | 147 of 147 figures at three corners |
+| static IR drop | <= 3% per rail | 0.17% (2.03 mV) worst rail | 0.17% (2.03 mV) worst rail | 0.13% (1.62 mV) worst rail |
+| antennas | no net over the ratio | 0 nets (five padded with spare gate inputs) | 0 nets | 0 nets |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 |
+| power | | 101.1 mW on the workload | 101.1 mW on the workload | 70.4 mW on the workload |
+| spare cells | | 84 used, 981 free | 1,065 in 71 groups (17,520 um2) | none |
+| timing models | agree with the flat block within 10 ps | 147 of 147 figures at three corners | 147 of 147 figures at three corners | 147 of 147 figures at three corners |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is `nlc_coder_l3` with 71 spare groups (revision 1, the base)
-and its revision 2, `nlc_coder_l3_eco1`, which adds STATUS bit 3 (FALLBACK),
-its interrupt enable and ID 0x4E4C4302 (doc/interface.rst) on the base's
-spares in metal only. `nlc_coder` stays as released in 2.0: none of its
-stage inputs changed, and `make gds` found every stage up to date.
+Release 2.2 mends three faults seen at the ports, each at its cause
+(runs/ports-1.rst):
 
-A chip integrator takes revision 2 once it is signed off. Its GDS top cell
-and netlist top module are `nlc_coder_l3`, and its outline, pins, ports,
-clocks and port budgets are the base's. Until then the last signed-off
-layout of the derivative is release 2.0's.
+- After a reset of the downlink side the packer drops words up to the next
+  restart line, whose header carries the loss bit, and sets OUTPUT_LOSS.
+  It did neither for a downlink reset between a core reset and the first
+  coded line, nor for a second downlink reset within one loss. The packer
+  now starts a loss on every downlink reset, and one that begins in a core
+  reset counts only if it still holds when the first line starts.
+- A frame that ended in a marker error with ENABLE = 0 captured took its
+  resync and then coded the next frame. The core now enters IDLE when that
+  resync ends.
+- The sky130 FIFO wrapper let the writer replace the word being read when
+  `clk_dl` was slow or stopped high, because the kit's macro reads its
+  array on the falling edge. Its read ports now run on the inverted clock.
+
+Two bench runs test them at both lane counts (`downlink` and `resync`),
+and `make sky130-bench` runs `downlink` on the RTL with the sky130
+wrappers. Each fails on the RTL before the mend. The first two faults lie
+in the functional RTL that both IHP blocks share, so both were laid out
+again from synthesis with release 2.1's flow (route-6 and route-l3-3), and
+revision 2 was made again in metal only on the new base (eco1-2). The
+third changed only the sky130 wrapper, whose reference synthesis, port
+table check and workload run were made again for all three. Two flow
+changes came with the new layouts: `nlc_coder`'s timing ECO now puts a
+delay cell before every scan chain head, as `nlc_coder_l3`'s does (its
+first build missed hold in shift mode at one chain head), and revision 2's
+change plan keeps every net within the fanout limit of 8, leaves room on
+the nets it touches for the antenna stage, and reaches ports only through
+their port buffers. Every ECO and metal-only script in the tree runs in
+this release's builds.
 
 The runs:
 
-| run | revision | command | commit | verdict | wall time | record |
+| run | block | command | commit | verdict | wall time | record |
 |---|---|---|---|---|---|---|
-| signoff-l3-4 | 1 (base) | `make DESIGN=nlc_coder_l3 signoff` | c3e1664 | no verdict: every own check passed; the command passed 26 checks and failed parasitics, and its extra-rule DRC was stopped with the session | stopped after about 6,610 s | runs/signoff-l3-4.rst |
-| signoff-l3-5 | 1 (base) | `signoff run signoff/nlc_coder_l3.toml --release` | c3e1664 | SIGNOFF FAIL: 29 passed, the record among them; parasitics failed | 2,993 s | runs/signoff-l3-5.rst |
-| signoff-eco1-1 | 2 | `make DESIGN=nlc_coder_l3_eco1 signoff` | 05596d8 | no verdict: own checks passed but the placement check, which read the wrong database; the command failed electrical (fanout), passed LVS (11 of 11) and the other 25 checks that ended, and had not ended rtl, drc and record when stopped with the session | stopped after about 3,610 s | runs/signoff-eco1-1.rst |
-| signoff-eco1-2 | 2 | `signoff run signoff/nlc_coder_l3_eco1.toml --release` | 05596d8 | no verdict: stopped by the out-of-memory killer after 26 checks; electrical failed (fanout), frozen, equiv and crossings passed | 2,119 s | runs/signoff-eco1-2.rst |
+| signoff-8 | `nlc_coder` | `make signoff` | 9fda08e | SIGNOFF PASS, every own check passed | about 5,500 s, with the timing ECO run again | runs/signoff-8.rst |
+| signoff-l3-6 | `nlc_coder_l3` revision 1 | `make DESIGN=nlc_coder_l3 signoff` | b03234d | SIGNOFF PASS, every own check passed | about 5,300 s | runs/signoff-l3-6.rst |
+| signoff-eco1-3 | `nlc_coder_l3` revision 2 | `make DESIGN=nlc_coder_l3_eco1 signoff` | 0b1fa31 | SIGNOFF PASS, every own check passed | about 4,900 s | runs/signoff-eco1-3.rst |
 
-The base's runs ran at c3e1664. Revision 2's ran at 05596d8, which changes
-only revision 2's sign-off configuration (its [frozen] layers now name the
-chip's TopVia2 and TopMetal2, where the first version named the layers the
-change may use) and adds revision 2's recorded figures to
-runs/signoff.csv. make found every stage of the base up to date at
-05596d8. The base's figures in runs/signoff.csv were written at c3e1664 by
-a run of the bench, size, placement, slack, exceptions and power checks on
-the same database, so that the release runs could compare with them.
+Each ran on a database that make found up to date at its commit: route-6
+(`nlc_coder`, after its timing ECO ran again), route-l3-3 and eco1-2. The
+release runs of the sign-off command (`--release`) were not made for
+release 2.2. The hand-off views of all three were built with `make views`,
+and `make check-timing-model` passed 147 of 147 figures for each, once its
+figure script took the least slack over the path groups that a port
+reaches. It had taken the first group's path, so `ahb_hresetn`, which
+reaches registers' reset pins and a clock gate's enable, read up to 456 ps
+below its model. The negative check failed as it must.
 
 Slack in ns, extracted, 5% OCV, slow / typical / fast:
 
 | block | func setup | func hold | shift setup | shift hold |
 |---|---|---|---|---|
-| `nlc_coder_l3` revision 2 | +0.299 / +2.988 / +3.931 | +0.311 / +0.189 / +0.082 | +2.680 / +5.743 / +7.410 | +0.311 / +0.189 / +0.082 |
-| `nlc_coder_l3` revision 1 | +0.301 / +2.994 / +3.937 | +0.306 / +0.184 / +0.090 | +6.250 / +7.713 / +8.531 | +0.306 / +0.184 / +0.090 |
-| `nlc_coder` (release 2.0) | +0.212 / +2.391 / +3.589 | +0.354 / +0.191 / +0.101 | +6.049 / +7.647 / +8.511 | +0.158 / +0.080 / +0.038 |
-
-Revision 2 used 72 of the 1,065 spares: 5 flip-flops (3 on `clk_core`, 2
-on `clk_fabric`) and 63 gates carry the change, and the inputs of 4 unused
-gates pad long nets that were over the antenna ratio. 993 remain
-(doc/integration.rst gives them by kind, where they lie and how the next
-change is made).
+| `nlc_coder_l3` revision 2 | +0.315 / +3.023 / +3.908 | +0.260 / +0.133 / +0.072 | +4.131 / +6.553 / +7.888 | +0.309 / +0.171 / +0.079 |
+| `nlc_coder_l3` revision 1 | +0.315 / +3.023 / +3.908 | +0.307 / +0.170 / +0.080 | +6.506 / +7.824 / +8.536 | +0.307 / +0.170 / +0.080 |
+| `nlc_coder` | +0.325 / +2.745 / +3.762 | +0.323 / +0.184 / +0.102 | +6.255 / +7.699 / +8.515 | +0.323 / +0.184 / +0.102 |
 
 What stays open:
 
-- Revision 2 misses the fanout limit of 8 at 11 pins in func mode (7 in
-  shift), worst 11 at `place19111/X` and `place19436/X`. The change plan
-  picks, among the base nets equal to a cone's input, the one nearest its
-  spare, and the antenna stage adds up to three inputs to a net, neither
-  counting the net's fanout. The fix is to choose candidate nets by fanout
-  and to count it in the antenna stage, then rebuild the change (about
-  45 minutes) and sign it off again (runs/signoff-eco1-2.rst).
-- Revision 1's parasitics item fails on one net, `spare_s07_r00_lo`, whose
-  extracted resistor network is in two parts while the same run's routing
-  check and LVS find it whole. It stands in signoff/pending as a 'tool:'
-  row. No own check stands in for it yet (runs/signoff-l3-5.rst).
-- Revision 2's hand-off views were not built, so its timing models were
-  not checked.
-- Neither revision has a complete sign-off run: revision 2's release run
-  was stopped by the out-of-memory killer with four runs side by side, and
-  both `make signoff` runs were stopped with the session. Revision 2's rtl,
-  drc, goals and record checks, and the base's extra-rule DRC, have
-  not run on these databases. The runs must be repeated two at a time.
-- The derivative's placement bar is still missed: -1.369 ns at placement
-  against `nlc_coder`'s -0.303 ns, on the same lane-loop path as in release
-  2.0 (runs/route-l3-2.rst).
-- The change copies the read multiplexer's cones whole (36 NAND2 gates),
-  since no inner net of the patched synthesis equals one of the base's, so
-  some of its gates sit in the lane channel up to about 500 um from the
-  registers they serve.
-- From release 2.0: `nlc_coder`'s thin hold in shift mode at the fast
-  corner (+0.038 ns; the base of `nlc_coder_l3` now has +0.090 ns), density
-  not checked in any DRC, SRAMs black boxes to DRC and LVS, crossings not
-  searched in shift mode, and the mutant survivors listed in
-  runs/mutants-l3-1.rst and runs/mutants-1.rst (revision 2's draw left the
-  base's survivors 8, 21 and 102, runs/function-eco1-1.rst).
+- `nlc_coder_l3`'s placement bar is missed: -2.357 ns at placement against
+  `nlc_coder`'s -0.130 ns on the same RTL, on the same lane loop as in
+  every earlier build, from the bound register (`bias_divide.divisor`) to
+  the write data of its bank O. The tree stage's repair closes it
+  (runs/route-l3-3.rst).
+- Density rules were not run in any DRC, and the SRAMs are black boxes to
+  DRC and LVS.
+- The bench sees only the ports, so a hold of `clk_dl` lands on an edge
+  with a FIFO read behind it only while the FIFO is full, and the sky130
+  runs use a latch model of the clock gate, not the kit's
+  (runs/ports-1.rst). In revision 2's bench a second vector file of a run
+  starts after a full reset but keeps the SRAM contents of the first.
+- The cause of release 2.1's split extraction of one spare tie net was not
+  traced. The item passes on the new base.
+- Mutant survivors, listed with their reasons in runs/mutants-l3-1.rst and
+  runs/mutants-1.rst.
 
 ## Release 2.0
 
@@ -212,6 +206,12 @@ What stays open:
 
 ## Earlier releases
 
+Release 2.1 (commit aedf8d7) gave `nlc_coder_l3` its spare groups and
+made revision 2 on them in metal only, and was not signed off: the base
+failed the extracted parasitics of one spare tie net, and revision 2
+missed the fanout limit at 11 pins (runs/signoff-l3-5.rst,
+runs/signoff-eco1-2.rst). Release 2.2's layouts replace both.
+
 Release 1.1 is `nlc_coder` alone, the design, flow and constraints of
 commit 4c5fb39 on route-4's database, signed off by signoff-4 (`make
 signoff`) and by the release run signoff-5 at commit 1c43bfe. Neither
@@ -250,7 +250,8 @@ reference model's tests at the block's lane count, the sign-off command's
 lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with the project's floorplan and scan check, the early sign-off
 run on the placed database, the sky130 reference synthesis with the
-port-table check, and the four-state reset simulation, and for
+port-table check, the four-state reset simulation and the `downlink`
+bench run on the RTL with the sky130 wrappers, and for
 `nlc_coder_l3` also the spare check of its placed database with its
 negative test. Beside them it applies revision 2's patch to a copy and
 runs the model's tests and the lock, design and bench checks on it. Each
