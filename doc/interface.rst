@@ -209,6 +209,8 @@ is done                                        lost
 marker error                                   see the specification (Line and frame control)
 ``dl_ready`` low for a long time               the FIFO and the skid buffer fill, ``pix_ready`` falls
                                                after a pixel's band-0 sample, no word is lost
+``rst_dl_n`` close to a ``rst_core_n``         the loss bit and OUTPUT_LOSS follow the specification
+                                               (Output FIFO and downlink port)
 ============================================== =====================================================
 
 Resets

@@ -404,10 +404,16 @@ starts a restart interval, the packer drops every word. After a reset of the
 downlink side this sets the sticky status bit OUTPUT_LOSS, and the header of
 that restart line has its loss bit set. A core reset empties the FIFO too,
 but it starts a new frame anyway, so it sets neither. A downlink reset that
-begins while ``rst_core_n`` is low, as at power-up, sets neither, unless it
-is still asserted when the first line after the core reset starts. Every
-other downlink reset sets both, also one that comes while words are already
-being dropped. ``dl_valid`` stays low while the read side is in reset.
+begins while ``rst_core_n`` is low, or before the third rising edge of
+``clk_core`` after ``rst_core_n`` rises, sets neither, unless it is still
+asserted when the first line after the core reset starts. A core reset also
+ends a loss in progress. So a downlink reset that began before a core reset,
+and has ended when the first line after it starts, leaves no loss bit after
+the core reset, and it sets OUTPUT_LOSS only if its status transfer reached
+the registers before the core reset (about ten ``clk_core`` cycles after the
+downlink reset). Every other downlink reset sets both, also one that comes
+while words are already being dropped. ``dl_valid`` stays low while the read
+side is in reset.
 
 Register interface and crossings
 --------------------------------

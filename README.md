@@ -31,14 +31,10 @@ port on the east edge, and the AHB, status and scan ports on the south
 edge. The two-lane `nlc_coder` is drawn the same way in
 runs/nlc_coder_route.png.
 
-**Status: release 2.2, signed off.** Release 2.2 mends three faults seen at
-the ports: a downlink reset that went unreported after a core reset or
-within an earlier loss, ENABLE = 0 ignored when a frame ended in a marker
-error, and the sky130 FIFO wrapper, which let a slow or stopped `clk_dl`
-replace the word being read (runs/ports-1.rst). Both IHP blocks were laid
-out again from the mended RTL, revision 2 was made again on the new base in
-metal only, and each of the three layouts was signed off by `make signoff`
-(section "Release 2.2").
+**Status: release 2.2, signed off.** Both IHP blocks were laid out from
+release 2.2's RTL, revision 2 was made on that base in metal only, and
+each of the three layouts was signed off by `make signoff` (section
+"Release 2.2").
 
 ## Targets and results
 
@@ -75,37 +71,29 @@ Runs are listed in runs/runs.csv, each with its record in runs/.
 
 ## Release 2.2
 
-Release 2.2 mends three faults seen at the ports, each at its cause
-(runs/ports-1.rst):
+Release 2.2's RTL follows these rules at the ports (runs/ports-1.rst):
 
-- After a reset of the downlink side the packer drops words up to the next
-  restart line, whose header carries the loss bit, and sets OUTPUT_LOSS.
-  It did neither for a downlink reset between a core reset and the first
-  coded line, nor for a second downlink reset within one loss. The packer
-  now starts a loss on every downlink reset, and one that begins in a core
-  reset counts only if it still holds when the first line starts.
-- A frame that ended in a marker error with ENABLE = 0 captured took its
-  resync and then coded the next frame. The core now enters IDLE when that
-  resync ends.
-- The sky130 FIFO wrapper let the writer replace the word being read when
-  `clk_dl` was slow or stopped high, because the kit's macro reads its
-  array on the falling edge. Its read ports now run on the inverted clock.
+- A downlink reset makes the packer drop words up to the next restart
+  line, whose header carries the loss bit, and sets OUTPUT_LOSS, also when
+  it comes within a loss in progress. Close to a core reset the
+  specification's rule applies (Output FIFO and downlink port).
+- After a frame that ends in a marker error with ENABLE = 0 captured, the
+  core enters IDLE when the resync ends.
+- The sky130 FIFO wrapper reads its macro on the inverted `clk_dl` and
+  holds the word in a falling-edge register, so a write does not replace
+  the word being read while `clk_dl` is slow or stopped high.
 
-Two bench runs test them at both lane counts (`downlink` and `resync`),
-and `make sky130-bench` runs `downlink` on the RTL with the sky130
-wrappers. Each fails on the RTL before the mend. The first two faults lie
-in the functional RTL that both IHP blocks share, so both were laid out
-again from synthesis with release 2.1's flow (route-6 and route-l3-3), and
-revision 2 was made again in metal only on the new base (eco1-2). The
-third changed only the sky130 wrapper, whose reference synthesis, port
-table check and workload run were made again for all three. Two flow
-changes came with the new layouts: `nlc_coder`'s timing ECO now puts a
-delay cell before every scan chain head, as `nlc_coder_l3`'s does (its
-first build missed hold in shift mode at one chain head), and revision 2's
-change plan keeps every net within the fanout limit of 8, leaves room on
-the nets it touches for the antenna stage, and reaches ports only through
-their port buffers. Every ECO and metal-only script in the tree runs in
-this release's builds.
+The bench runs `downlink` and `resync` test the first two at both lane
+counts, and `make sky130-bench` runs `downlink` on the RTL with the sky130
+wrappers. Both IHP blocks were laid out from synthesis on this RTL
+(route-6 and route-l3-3), and revision 2 was made on the new base in metal
+only (eco1-2). The sky130 reference synthesis, port table check and
+workload run were made for all three. `nlc_coder`'s timing ECO puts a
+delay cell before every scan chain head, as `nlc_coder_l3`'s does.
+Revision 2's change plan keeps every net within the fanout limit of 8,
+leaves room on the nets it touches for the antenna stage, and reaches
+ports only through their port buffers. Every ECO and metal-only script in
+the tree runs in this release's builds.
 
 The runs:
 
@@ -119,11 +107,9 @@ Each ran on a database that make found up to date at its commit: route-6
 (`nlc_coder`, after its timing ECO ran again), route-l3-3 and eco1-2. The
 release runs of the sign-off command (`--release`) were not made for
 release 2.2. The hand-off views of all three were built with `make views`,
-and `make check-timing-model` passed 147 of 147 figures for each, once its
-figure script took the least slack over the path groups that a port
-reaches. It had taken the first group's path, so `ahb_hresetn`, which
-reaches registers' reset pins and a clock gate's enable, read up to 456 ps
-below its model. The negative check failed as it must.
+and `make check-timing-model` passed 147 of 147 figures for each. Its
+figure script takes the least slack over every path group that a port
+reaches. The negative check failed as it must.
 
 Slack in ns, extracted, 5% OCV, slow / typical / fast:
 
@@ -234,10 +220,10 @@ its banks. Twelve placements were tried (runs/placement-l3-1.rst). Its
 clock tree uses fewer and stronger levels with a trunk under a non-default
 rule. At the tree stage its insertion estimate was 2.066 ns against
 2.566 ns for `nlc_coder`'s tree on the same floorplan
-(runs/cts-l3-1.rst), and routed it is 2.273 ns. The first timing ECO's router cut
-the clk_core trunk open without reporting it, so the ECO now routes every
-net under a non-default rule afresh and checks that no other net lost wire
-(runs/route-l3-1.rst).
+(runs/cts-l3-1.rst), and routed it is 2.273 ns. The timing ECO routes
+every net under a non-default rule afresh and checks that no other net lost
+wire, because the incremental router can cut the clk_core trunk open
+without reporting it (runs/route-l3-1.rst).
 
 ## Using the repository
 
