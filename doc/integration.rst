@@ -12,18 +12,18 @@ pin positions and the clock arrival differ. These notes
 give what the chip level needs from each block and what the blocks expect
 of the chip. Where a section gives one figure, it holds for both.
 
-Release 2.2 lays both blocks out again from RTL that mends three faults at
-the ports (the README lists them), and makes ``nlc_coder_l3``'s revision 2
-again on the new base in metal only. The section "Spare cells and revision
+Release 2.2 lays both blocks out from its RTL, and makes ``nlc_coder_l3``'s
+revision 2 on that base in metal only. The section "Spare cells and revision
 2" below gives the derivative's figures by revision. The sections on
 outline, pins, orientation, halos, power grid and port budgets hold for both
 revisions, whose outline, pins and supply stripes are the same.
 
 Figures are labelled with the run that measured them. ``nlc_coder``'s
-hand-off database is route-6 (runs/route-6.rst), signed off by signoff-8.
-``nlc_coder_l3``'s base is route-l3-3 (runs/route-l3-3.rst), signed off by
-signoff-l3-6, and its revision 2 is eco1-2 (runs/eco1-2.rst), signed off by
-signoff-eco1-3. The views of all three were built from these databases with
+hand-off database is route-6 (runs/route-6.rst), signed off by signoff-8
+and by the release run signoff-9. ``nlc_coder_l3``'s base is route-l3-3
+(runs/route-l3-3.rst), signed off by signoff-l3-6 and signoff-l3-7, and its
+revision 2 is eco1-2 (runs/eco1-2.rst), signed off by signoff-eco1-3 and
+signoff-eco1-4. The views of all three were built from these databases with
 ``make DESIGN=... views check-timing-model``. Sections that name an earlier
 run keep that run's figures, where the release 2.2 runs did not measure
 them again.

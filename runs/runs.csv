@@ -69,3 +69,6 @@ nlc_coder_l3 signoff-l3-6,b03234d,no,GDS (sign-off extraction; after ECO),0.315,
 nlc_coder_l3_eco1 eco1-2,04670d9,no,GDS (extracted; metal-only change on route-l3-3),0.315,0.000,0.079,0,0 (router),,eco1-2.rst
 signoff-8,9fda08e,no,GDS (sign-off extraction; after ECO),0.325,0.000,0.102,0,0,842154,signoff-8.rst
 nlc_coder_l3_eco1 signoff-eco1-3,0b1fa31,no,GDS (sign-off extraction; metal-only change),0.315,0.000,0.072,0,0,,signoff-eco1-3.rst
+signoff-9 (release),8643939,no,GDS (sign-off extraction; release bars; rebuilt from synthesis),0.325,0.000,0.102,0,0,842154,signoff-9.rst
+nlc_coder_l3 signoff-l3-7 (release),8643939,no,GDS (sign-off extraction; release bars; rebuilt from synthesis),0.315,0.000,0.080,0,0,1061001,signoff-l3-7.rst
+nlc_coder_l3_eco1 signoff-eco1-4 (release),8643939,no,GDS (sign-off extraction; release bars; metal-only change made again),0.315,0.000,0.072,0,0,1061001,signoff-eco1-4.rst

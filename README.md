@@ -33,8 +33,8 @@ runs/nlc_coder_route.png.
 
 **Status: release 2.2, signed off.** Both IHP blocks were laid out from
 release 2.2's RTL, revision 2 was made on that base in metal only, and
-each of the three layouts was signed off by `make signoff` (section
-"Release 2.2").
+each of the three layouts was signed off by `make signoff` and by a
+release run of the sign-off command (section "Release 2.2").
 
 ## Targets and results
 
@@ -43,6 +43,11 @@ outline, which each block's locked limits give. The figures come from the
 `make signoff` runs of release 2.2: signoff-eco1-3 (revision 2, commit
 0b1fa31), signoff-l3-6 (revision 1, the base, commit b03234d) and
 signoff-8 (`nlc_coder`, commit 9fda08e), unless a row names another run.
+The release runs signoff-eco1-4, signoff-l3-7 and signoff-9 (commit
+8643939) gave the same figures in every row that the sign-off command
+measures, with the kit's main DRC rules only. The placement, insertion
+delay, edges and timing model rows come from the project's own scripts,
+which ran beside the `make signoff` runs only.
 
 | target | specification | `nlc_coder_l3` revision 2 | `nlc_coder_l3` revision 1 | `nlc_coder` |
 |---|---|---|---|---|
@@ -102,11 +107,18 @@ The runs:
 | signoff-8 | `nlc_coder` | `make signoff` | 9fda08e | SIGNOFF PASS, every own check passed | about 5,500 s, with the timing ECO run again | runs/signoff-8.rst |
 | signoff-l3-6 | `nlc_coder_l3` revision 1 | `make DESIGN=nlc_coder_l3 signoff` | b03234d | SIGNOFF PASS, every own check passed | about 5,300 s | runs/signoff-l3-6.rst |
 | signoff-eco1-3 | `nlc_coder_l3` revision 2 | `make DESIGN=nlc_coder_l3_eco1 signoff` | 0b1fa31 | SIGNOFF PASS, every own check passed | about 4,900 s | runs/signoff-eco1-3.rst |
+| signoff-9 | `nlc_coder` | `signoff run signoff/nlc_coder.toml --release` | 8643939 | SIGNOFF PASS, 30 passed (record included) | about 1,760 s, after `make gds` from synthesis | runs/signoff-9.rst |
+| signoff-l3-7 | `nlc_coder_l3` revision 1 | `signoff run signoff/nlc_coder_l3.toml --release` | 8643939 | SIGNOFF PASS, 30 passed (record included) | about 2,150 s, after `make gds` from synthesis | runs/signoff-l3-7.rst |
+| signoff-eco1-4 | `nlc_coder_l3` revision 2 | `signoff run signoff/nlc_coder_l3_eco1.toml --release` | 8643939 | SIGNOFF PASS, 31 passed (record included) | about 2,000 s, after `make gds` | runs/signoff-eco1-4.rst |
 
-Each ran on a database that make found up to date at its commit: route-6
-(`nlc_coder`, after its timing ECO ran again), route-l3-3 and eco1-2. The
-release runs of the sign-off command (`--release`) were not made for
-release 2.2. The hand-off views of all three were built with `make views`,
+Each `make signoff` run ran on a database that make found up to date at
+its commit: route-6 (`nlc_coder`, after its timing ECO ran again),
+route-l3-3 and eco1-2. The release runs were made at commit 8643939 with a
+clean tree, on databases that `make gds` had rebuilt from synthesis in an
+empty build folder. Every stage of those builds gave the figures of
+route-6, route-l3-3 and eco1-2, and each release run's record check found
+its 18 recorded figures equal, with the kit's main DRC rules only, as the
+command runs them for a release of this size. The hand-off views of all three were built with `make views`,
 and `make check-timing-model` passed 147 of 147 figures for each. Its
 figure script takes the least slack over every path group that a port
 reaches. The negative check failed as it must.
