@@ -5,8 +5,8 @@ nlc_coder release run, release 2.2
 build/signoff/nlc_coder_release`` (signoff 1.6d) at commit 8643939 with a
 clean tree. The build folder was empty on this machine, so ``make gds``
 first rebuilt the block from synthesis at the same commit (about 7,900 s
-at 8 threads, beside ``nlc_coder_l3``'s build). Every stage gave route-6's
-figures: -0.130 ns at placement, -0.783 ns at global route, and +0.325 ns
+at 8 threads, beside ``nlc_coder_l3``'s build). Every stage's slack
+equalled route-6's: -0.130 ns at placement, -0.783 ns at global route, and +0.325 ns
 setup and +0.102 ns fast hold on the final database. The run took about
 1,760 s, beside the other two release runs, and ended with
 

@@ -6,7 +6,7 @@ build/signoff/nlc_coder_l3_release`` (signoff 1.6d) at commit 8643939 with
 a clean tree. The build folder was empty on this machine, so ``make
 DESIGN=nlc_coder_l3 gds`` first rebuilt the base from synthesis at the same
 commit (about 6,100 s at 12 threads, beside ``nlc_coder``'s build). Every
-stage gave route-l3-3's figures: -2.357 ns at placement, -0.785 ns at
+stage's slack equalled route-l3-3's: -2.357 ns at placement, -0.785 ns at
 global route, and +0.315 ns setup and +0.080 ns fast hold on the final
 database. The run took about 2,150 s, beside ``nlc_coder``'s release run,
 and ended with

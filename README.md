@@ -115,13 +115,13 @@ Each `make signoff` run ran on a database that make found up to date at
 its commit: route-6 (`nlc_coder`, after its timing ECO ran again),
 route-l3-3 and eco1-2. The release runs were made at commit 8643939 with a
 clean tree, on databases that `make gds` had rebuilt from synthesis in an
-empty build folder. Every stage of those builds gave the figures of
-route-6, route-l3-3 and eco1-2, and each release run's record check found
-its 18 recorded figures equal, with the kit's main DRC rules only, as the
-command runs them for a release of this size. The hand-off views of all three were built with `make views`,
-and `make check-timing-model` passed 147 of 147 figures for each. Its
-figure script takes the least slack over every path group that a port
-reaches. The negative check failed as it must.
+empty build folder. Those builds gave the slack of route-6, route-l3-3 and
+eco1-2 at every stage that reports it, and each release run's record check
+found its 18 recorded figures equal. A release run of this size runs the
+kit's main DRC rules only. The hand-off views of all three were built with
+`make views`, and `make check-timing-model` passed 147 of 147 figures for
+each. Its figure script takes the least slack over every path group that a
+port reaches. The negative check failed as it must.
 
 Slack in ns, extracted, 5% OCV, slow / typical / fast:
 
