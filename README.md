@@ -144,7 +144,10 @@ What stays open:
   with a FIFO read behind it only while the FIFO is full, and the sky130
   runs use a latch model of the clock gate, not the kit's
   (runs/ports-1.rst). In revision 2's bench a second vector file of a run
-  starts after a full reset but keeps the SRAM contents of the first.
+  starts after a full reset but keeps the SRAM contents of the first. The
+  loss rule's two limits around a core reset (a downlink reset just after
+  the core reset ends, and one that a core reset follows) have no bench
+  run of their own.
 - The cause of release 2.1's split extraction of one spare tie net was not
   traced. The item passes on the new base.
 - Mutant survivors, listed with their reasons in runs/mutants-l3-1.rst and
