@@ -29,6 +29,7 @@ SDC := constraints/nlc_coder_common.sdc constraints/nlc_coder_crossings.sdc \
 	constraints/nlc_coder_func.sdc constraints/nlc_coder_shift.sdc
 PLACE_MORE :=
 ECO_MORE :=
+DIODES := $(FLOW)/macro_diodes.tcl
 else ifeq ($(DESIGN),nlc_coder_l3)
 THREADS := 12
 TOP_RTL := rtl/l3/nlc_coder_l3.v
@@ -68,7 +69,7 @@ FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth_area.tcl $(SETUP) $(SDC) \
 	$(FLOW)/floorplan.tcl $(SHARED)/pdn.tcl $(FLOW)/pins.tcl
 PLACE_IN := $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) $(FLOW)/place.tcl $(SHARED)/scan.tcl $(FLOW)/pins.tcl $(PLACE_MORE)
 CTS_IN := $(BUILD)/3_place.odb $(SETUP) $(SDC) $(FLOW)/cts.tcl $(SHARED)/report.tcl
-ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) $(FLOW)/route.tcl $(SHARED)/report.tcl $(SHARED)/detail_route.tcl
+ROUTE_IN := $(BUILD)/4_cts.odb $(SETUP) $(SDC) $(FLOW)/route.tcl $(SHARED)/report.tcl $(SHARED)/detail_route.tcl $(DIODES)
 # The timing ECO runs between routing and the final database; ECO=0 leaves it out.
 ECO := 1
 ifeq ($(ECO),1)
@@ -76,7 +77,7 @@ ROUTED := $(BUILD)/5_eco.odb
 else
 ROUTED := $(BUILD)/5_route.odb
 endif
-ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl $(ECO_MORE)
+ECO_IN := $(BUILD)/5_route.odb $(SETUP) $(SDC) $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(SHARED)/report.tcl $(SHARED)/names.tcl $(SHARED)/detail_route.tcl $(ECO_MORE) $(DIODES)
 FINAL_IN := $(ROUTED) $(SETUP) $(SDC) $(FINAL_SCRIPT) $(SHARED)/report.tcl $(SHARED)/names.tcl
 # Revision 2: the plan reads the base's routed database and the patched
 # synthesis, and the change takes the timing ECO's route step and check
@@ -318,6 +319,8 @@ signoff: $(BUILD)/6_final.gds
 	@failed=; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1 & \
 	signoff_pid=$$!; \
+	$(MAKE) -s antenna-gds DESIGN=$(DESIGN) > $(LOGS)/antenna_gds_check.log 2>&1 || failed="$$failed antenna_gds"; \
+	tail -n 1 $(LOGS)/antenna_gds_check.log; \
 	$(CHECK_SETUP) $(OPENROAD) scripts/insertion_delay.tcl > $(LOGS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	tail -n 1 $(LOGS)/insertion_delay.log; \
 	$(CHECK_SETUP) $(CHECK_PLACED_ODB) $(OPENROAD) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1 || failed="$$failed check_placed"; \
@@ -341,6 +344,45 @@ signoff: $(BUILD)/6_final.gds
 	tail -n 1 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# Antenna ratios on the GDS, with the SRAMs' own wire and gates, which
+# check_antennas does not see. The kit's deck is copied with two changes: a
+# diode or driver counts only on the layers from the one that joins it to
+# the net up, and every net is held to the ratio without a diode. Metal
+# ratios over 200 and up to 220 are listed and stand, the margin that the
+# sign-off command's closing notes give for this deck.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 4
+build/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "strict.drc: the kit's deck did not take the four edits"; rm -f $@; exit 1; }
+
+.PHONY: antenna-gds antenna-gds-negative
+antenna-gds: $(BUILD)/6_final.gds build/antenna/strict.drc
+	@mkdir -p $(BUILD)/antenna $(BUILD)/reports
+	rm -f $(BUILD)/antenna/antenna.lyrdb $(BUILD)/reports/antenna_gds.rpt
+	klayout -b -r build/antenna/strict.drc -rd input=$(BUILD)/6_final.gds -rd topcell=$(TOP) \
+		-rd report=$(abspath $(BUILD))/antenna/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(LOGS)/antenna_gds.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/antenna_gds.log; exit 1; }
+	openroad -python -no_init -exit scripts/antenna_markers.py $(BUILD)/antenna/antenna.lyrdb \
+		--report $(BUILD)/reports/antenna_gds.rpt --odb $(BUILD)/6_final.odb
+
+# The check must fail on a gate that a long Metal2 wire joins to its driver
+# only through Metal4, and pass once a diode on Metal1 serves the gate
+antenna-gds-negative: build/antenna/strict.drc
+	rm -rf build/antenna/negative
+	python3 scripts/antenna_case.py --out build/antenna/negative
+	for case in bad good; do \
+		klayout -b -r build/antenna/strict.drc -rd input=build/antenna/negative/$$case.gds -rd topcell=antenna_case \
+			-rd report=$(CURDIR)/build/antenna/negative/$$case.lyrdb -rd threads=1 > build/antenna/negative/$$case.log 2>&1 || exit 1; \
+	done
+	status=0; python3 scripts/antenna_markers.py build/antenna/negative/bad.lyrdb \
+		--report build/antenna/negative/bad.rpt || status=$$?; \
+		test $$status -eq 1 && grep -q "^Ant.b_Metal.* fail" build/antenna/negative/bad.rpt
+	python3 scripts/antenna_markers.py build/antenna/negative/good.lyrdb --report build/antenna/negative/good.rpt
+	@echo "antenna-gds-negative: PASS (the bad case fails, the case with its diode passes)"
 
 # Floorplan, scan and settings check of the placed design
 check: $(BUILD)/3_place.odb
@@ -394,6 +436,9 @@ ifeq ($(DESIGN),nlc_coder_l3_eco1)
 CI_CHECKS := model-test bench
 else
 CI_CHECKS := model-test function check early check-port-table check-port-table-negative reset-sim reset-sim-negative sky130-bench
+endif
+ifeq ($(DESIGN),nlc_coder)
+CI_CHECKS += antenna-gds-negative
 endif
 ifeq ($(DESIGN),nlc_coder_l3)
 CI_CHECKS += $(BUILD)/spares/3_place.ok check-spares-negative

@@ -549,6 +549,18 @@ Hold is repaired with a margin of 0.15 ns, because sign-off read up to
 slew, capacitance and fanout are repaired again on the routed estimate with
 a margin of 20%, and the antenna nets left by the detailed route get diodes
 and another routing pass.
+
+check_antennas sees an SRAM only through its LEF, which leaves out most of
+the macro's own wire and gates, so a net into an SRAM can pass it and still
+break the ratio in the GDS. In ``nlc_coder`` every SRAM input therefore
+gets an antenna diode (``sg13g2_antennanp``) in the first three rows past
+its pin-edge keep-out, at the pin's x, and every gate that an SRAM output
+drives gets one beside it. They are placed before global routing, after the
+repair on the routed estimate and after the timing ECO's repair, each time
+for the pins that have no diode of their own on their net. The GDS antenna
+check (``make antenna-gds``) measures the layout with the macros' own
+layout, counting a diode or a driver only on the layers from the one that
+joins it to the net. ``nlc_coder_l3`` has no such diodes.
 The insertion script (scripts/insertion_delay.tcl) reports the latency to
 every sink and fails above 2.7 ns.
 

@@ -5,6 +5,7 @@ source flow/lib/flow.tcl
 source flow/nlc_coder/report.tcl
 source flow/nlc_coder/names.tcl
 source flow/nlc_coder/detail_route.tcl
+source flow/nlc_coder/macro_diodes.tcl
 stage_start eco
 
 read_views [list $sram_single $sram_dual] {slow fast}
@@ -101,6 +102,9 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 if {$heads != [llength [get_ports scan_in*]]} {
     stage_fail "$heads chain heads found for [llength [get_ports scan_in*]] scan inputs"
 }
+protect_macro_pins
+global_connect
+
 # Resized cells are unlocked, since a wider cell overlapped its locked
 # neighbours and legalization could move neither (DPL-0033). New and
 # resized cells keep a site clear on each side: a hold buffer that abutted
@@ -117,6 +121,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_macro_diodes $build/reports/eco.diodes.rpt
 
 # Wires of the changed nets go, and only those nets are routed again.
 set touched 0

@@ -3,6 +3,7 @@ source flow/nlc_coder/setup.tcl
 source flow/lib/flow.tcl
 source flow/nlc_coder/report.tcl
 source flow/nlc_coder/detail_route.tcl
+source flow/nlc_coder/macro_diodes.tcl
 stage_start route
 
 read_views [list $sram_single $sram_dual] {slow fast}
@@ -46,6 +47,12 @@ foreach net [$block getNets] {
 }
 puts "clock trunk rule on $trunk_nets nets"
 
+# Diodes at the SRAMs
+protect_macro_pins
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Global route
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -68,10 +75,14 @@ report_worst_paths $build/reports/groute.timing.rpt
 set_dont_use $kit_dont_use
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+protect_macro_pins
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route.congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack $build/reports/groute_repair.corners.rpt
+
+report_macro_diodes $build/reports/route.diodes.rpt
 
 # Antennas
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
