@@ -240,6 +240,14 @@ files. write_abstract_lef leaves out antenna figures, so
 scripts/abstract_antenna.py adds them to the abstract from the database and
 reads the result back.
 
+The abstracts' antenna figures come from check_antennas, which sees an
+SRAM only through its LEF. ``make antenna-gds`` measures the antenna ratio
+on the GDS with the SRAMs' own layout, counting a diode or a driver only
+on the layers from the one that joins it to the net. ``nlc_coder``'s flow
+puts a diode beside every SRAM input and beside every gate that an SRAM
+output drives. ``nlc_coder_l3``'s flow has no such diodes. All three
+layouts pass that check (runs/route-7.rst and runs/antenna-l3-1.rst).
+
 Outline and pins
 ----------------
 

@@ -64,6 +64,12 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 
+# The repair above reads extracted parasitics, and a net that it creates has
+# none (EST-0027), so a new buffer can be left driving a long net. A second
+# pass on placement estimates catches such nets.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+
 # Scan chain heads
 # Each scan input reaches the first flop of its chain through its port
 # buffer alone, against the clock's full insertion, and the repair above
