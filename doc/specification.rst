@@ -548,7 +548,10 @@ Hold is repaired with a margin of 0.15 ns, because sign-off read up to
 0.11 ns less hold slack than this stage's estimate. After global routing,
 slew, capacitance and fanout are repaired again on the routed estimate with
 a margin of 20%, and the antenna nets left by the detailed route get diodes
-and another routing pass.
+and another routing pass. The timing ECO on the routed database repairs
+slew, capacitance, fanout and timing on the extracted parasitics, and then
+slew, capacitance and fanout once more on placement estimates, because
+the nets that the repair creates have no extracted parasitics.
 
 check_antennas sees an SRAM only through its LEF, which leaves out most of
 the macro's own wire and gates, so a net into an SRAM can pass it and still

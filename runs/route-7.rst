@@ -26,7 +26,11 @@ project checks.
 ``make gds`` at commit 0deb424, 8 threads, from the tree stage of an
 empty build folder's synthesis (synthesis, floorplan, placement and tree
 are route-6's, with the same slack). Stage times: route 1,844 s,
-extraction 17 s, ECO 69 s and its route 959 s, final 49 s.
+extraction 17 s, ECO 69 s and its route 959 s, final 49 s. Its sign-off
+run, signoff-10, failed slew and capacitance on a net that the ECO had
+created, so the ECO now repairs slew, capacitance and fanout a second time
+on placement estimates. ``make gds`` at commit 1f76d3f ran the ECO again
+on the same routed database (ECO 76 s, its route 1,579 s, final 46 s).
 
 ================================ ============ =========== =========== ==================================
 stage                            setup, slow  hold, slow  hold, fast  other
@@ -35,7 +39,8 @@ placement (ideal clocks)         -0.130 ns                            as route-6
 tree, after repair               +0.289 ns    +0.378 ns   +0.117 ns   as route-6
 global route                     -0.781 ns    +0.183 ns   +0.014 ns   0 overflow (route-6: -0.783 ns)
 routed, extracted, before ECO    +0.316 ns    +0.020 ns   -0.063 ns   0 router violations, 0 antennas
-final, after the ECO             +0.240 ns    +0.248 ns   +0.101 ns   route-6: +0.325, +0.323, +0.102 ns
+final, after the first ECO       +0.240 ns    +0.248 ns   +0.101 ns   route-6: +0.325, +0.323, +0.102 ns
+final, after the mended ECO      +0.317 ns    +0.248 ns   +0.101 ns   signed off in signoff-11
 ================================ ============ =========== =========== ==================================
 
 Diodes (reports/route.diodes.rpt): 2,330 in all, 2,032 SRAM inputs and 288
@@ -45,11 +50,15 @@ more than 60 um (Manhattan) from their pins, the farthest 91.9 um: 103 at
 line bank B's inputs, 37 at the FIFO's and one at a read register of line
 bank B, where the read registers sit under the pins.
 The router's own repair added 23 diodes after global routing, as before.
-The worst setup path is now a reset to a clock gate in lane 1
-(``core_reset.stable_reg`` to ``lane[1].coder.coder.code_gate.gate_cell``),
-+0.240 ns, and the lane loop to bank O follows at +0.317 ns.
+After the first ECO the worst setup path was a reset to a clock gate in
+lane 1 (``core_reset.stable_reg`` to
+``lane[1].coder.coder.code_gate.gate_cell``), +0.240 ns, with the lane
+loop to bank O next at +0.317 ns. After the mended ECO the lane loop is
+the worst path, at +0.317 ns. The mended ECO's antenna rounds added 17 diodes on nine nets, and the router's checker
+ended with 0 violations.
 
-The stricter deck on this GDS (13 minutes at 4 threads):
+The stricter deck on the first ECO's GDS (13 minutes at 4 threads), and
+again in signoff-11 on the mended one:
 
 .. code-block:: text
 

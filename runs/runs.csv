@@ -72,3 +72,11 @@ nlc_coder_l3_eco1 signoff-eco1-3,0b1fa31,no,GDS (sign-off extraction; metal-only
 signoff-9 (release),8643939,no,GDS (sign-off extraction; release bars; rebuilt from synthesis),0.325,0.000,0.102,0,0,842154,signoff-9.rst
 nlc_coder_l3 signoff-l3-7 (release),8643939,no,GDS (sign-off extraction; release bars; rebuilt from synthesis),0.315,0.000,0.080,0,0,1061001,signoff-l3-7.rst
 nlc_coder_l3_eco1 signoff-eco1-4 (release),8643939,no,GDS (sign-off extraction; release bars; metal-only change made again),0.315,0.000,0.072,0,0,1061001,signoff-eco1-4.rst
+route-7 global,0deb424,no,global route,-0.781,-39.119,0.014,0,,,route-7.rst
+route-7 routed,0deb424,no,routed (extracted; before ECO),0.316,0.000,-0.063,,0 (router),,route-7.rst
+route-7 final (first ECO),0deb424,no,GDS (extracted; after ECO; GDS antenna check 0 places),0.240,0.000,0.101,0,0 (router),,route-7.rst
+signoff-10,ce344db,no,GDS (sign-off extraction; FAIL electrical: 396.9 fF at one pin and slew at four),0.240,0.000,0.101,0,0,855023,signoff-10.rst
+route-7 final (mended ECO),1f76d3f,no,GDS (extracted; after ECO),0.317,0.000,0.101,0,0 (router),,route-7.rst
+nlc_coder_l3 antenna-l3-1,0deb424,no,GDS antenna check on route-l3-3 rebuilt from synthesis (0 places over the ratio),0.315,0.000,0.080,0,0 (router),,antenna-l3-1.rst
+nlc_coder_l3_eco1 antenna-l3-1,ce344db,no,GDS antenna check on eco1-2 rebuilt (0 places over the ratio),0.315,0.000,0.079,0,0 (router),,antenna-l3-1.rst
+signoff-11,1f76d3f,no,GDS (sign-off extraction; after the mended ECO),0.317,0.000,0.101,0,0,855112,signoff-11.rst

@@ -1,20 +1,20 @@
 name,figure,value
 nlc_coder,bench_line_cycles,2816
 nlc_coder,bench_stall_cycles,0
-nlc_coder,cell_area_um2,842154
+nlc_coder,cell_area_um2,855112
 nlc_coder,core_area_um2,5.00048e+06
 nlc_coder,core_aspect,1.50015
 nlc_coder,die_area_um2,5.09986e+06
 nlc_coder,excepted_endpoints,546
 nlc_coder,exceptions,19
-nlc_coder,hold_slack_ns,0.101559
+nlc_coder,hold_slack_ns,0.100686
 nlc_coder,max_delays_ns,19.708
 nlc_coder,period_ns,9.708
-nlc_coder,power_mw,70.4159
-nlc_coder,setup_slack_ns,0.325254
+nlc_coder,power_mw,70.4353
+nlc_coder,setup_slack_ns,0.316862
 nlc_coder,synth_cells,36462
 nlc_coder,timed_endpoints,26919
-nlc_coder,wire_length_um,2.92944e+06
+nlc_coder,wire_length_um,2.95233e+06
 nlc_coder_l3,bench_line_cycles,2816
 nlc_coder_l3,bench_stall_cycles,0
 nlc_coder_l3,cell_area_um2,1.061e+06
