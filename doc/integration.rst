@@ -13,14 +13,15 @@ give what the chip level needs from each block and what the blocks expect
 of the chip. Where a section gives one figure, it holds for both.
 
 Release 2.2 lays both blocks out from its RTL, and makes ``nlc_coder_l3``'s
-revision 2 on that base in metal only. The section "Spare cells and revision
+revision 2 on that base in metal only. Release 2.3 lays ``nlc_coder`` out
+again from the same RTL, with antenna diodes at its SRAM pins. The section "Spare cells and revision
 2" below gives the derivative's figures by revision. The sections on
 outline, pins, orientation, halos, power grid and port budgets hold for both
 revisions, whose outline, pins and supply stripes are the same.
 
 Figures are labelled with the run that measured them. ``nlc_coder``'s
-hand-off database is route-6 (runs/route-6.rst), signed off by signoff-8
-and by the release run signoff-9. ``nlc_coder_l3``'s base is route-l3-3
+hand-off database is route-7 (runs/route-7.rst), signed off by signoff-11
+and by the release run signoff-12. ``nlc_coder_l3``'s base is route-l3-3
 (runs/route-l3-3.rst), signed off by signoff-l3-6 and signoff-l3-7, and its
 revision 2 is eco1-2 (runs/eco1-2.rst), signed off by signoff-eco1-3 and
 signoff-eco1-4. The views of all three were built from these databases with
@@ -40,14 +41,14 @@ logic cells (size check)                    34,042                        45,227
 block outline (um)                          2,759.04 x 1,848.42           3,110.40 x 2,082.78
 block area                                  5.100 mm2                     6.478 mm2
 power on the workload, typical              70.4 mW                       101.1 mW
-``clk_core`` insertion, slow (min to max)   1.660 to 2.313 ns             1.659 to 2.145 ns
-mean ``clk_core`` arrival, slow             2.053 ns                      1.847 ns
-smallest setup margin (slow, func)          +0.325 ns                     +0.315 ns
-smallest hold margin (fast, shift)          +0.102 ns                     +0.079 ns
-smallest hold margin (fast, func)           +0.102 ns                     +0.072 ns
+``clk_core`` insertion, slow (min to max)   1.677 to 2.312 ns             1.659 to 2.145 ns
+mean ``clk_core`` arrival, slow             2.056 ns                      1.847 ns
+smallest setup margin (slow, func)          +0.317 ns                     +0.315 ns
+smallest hold margin (fast, shift)          +0.101 ns                     +0.079 ns
+smallest hold margin (fast, func)           +0.101 ns                     +0.072 ns
 longest scan chain                          963 flip-flops                1,169 flip-flops
 throughput                                  a line every 2,816 cycles     a line every 2,816 cycles
-sign-off run                                signoff-8                     signoff-eco1-3
+sign-off run                                signoff-11                    signoff-eco1-3
 =========================================== ============================= =============================
 
 Both code one sample per core cycle and deliver the same stream format.
@@ -69,7 +70,7 @@ is the same in both revisions. ``nlc_coder`` has no spares.
 =============================== ============ ================================== ================
 block and revision              ID           database                           sign-off run
 =============================== ============ ================================== ================
-``nlc_coder``                   0x4E4C4301   route-6                            signoff-8
+``nlc_coder``                   0x4E4C4301   route-7                            signoff-11
 ``nlc_coder_l3`` revision 1     0x4E4C4301   route-l3-3, with spare groups      signoff-l3-6
 ``nlc_coder_l3`` revision 2     0x4E4C4302   eco1-2, metal only on route-l3-3   signoff-eco1-3
 =============================== ============ ================================== ================
@@ -527,7 +528,8 @@ compared for each: ``nlc_coder`` on route-5 (every figure within 10 ps and equal
 runs/views-l3-1.rst). The negative check failed as it must for both.
 At release 2.2 the check passed 147 of 147 figures for ``nlc_coder``
 (route-6), ``nlc_coder_l3`` (route-l3-3) and its revision 2 (eco1-2), and
-the negative check failed as it must. The tables below keep route-5's
+the negative check failed as it must. At release 2.3 it passed 147 of 147
+figures for ``nlc_coder`` on route-7. The tables below keep route-5's
 figures.
 
 .. table:: Port timing in ns, nlc_coder, route-5 database

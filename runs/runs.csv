@@ -80,3 +80,4 @@ route-7 final (mended ECO),1f76d3f,no,GDS (extracted; after ECO),0.317,0.000,0.1
 nlc_coder_l3 antenna-l3-1,0deb424,no,GDS antenna check on route-l3-3 rebuilt from synthesis (0 places over the ratio),0.315,0.000,0.080,0,0 (router),,antenna-l3-1.rst
 nlc_coder_l3_eco1 antenna-l3-1,ce344db,no,GDS antenna check on eco1-2 rebuilt (0 places over the ratio),0.315,0.000,0.079,0,0 (router),,antenna-l3-1.rst
 signoff-11,1f76d3f,no,GDS (sign-off extraction; after the mended ECO),0.317,0.000,0.101,0,0,855112,signoff-11.rst
+signoff-12 (release),543ac2d,no,GDS (sign-off extraction; release bars),0.317,0.000,0.101,0,0,855112,signoff-12.rst

@@ -28,26 +28,30 @@ the spare groups, drawn 8 um larger than they are, thirteen of them in the
 column gap of the south band where the registers lie. Wires, fill and the
 power grid are not drawn. The pixel port is on the west edge, the downlink
 port on the east edge, and the AHB, status and scan ports on the south
-edge. The two-lane `nlc_coder` is drawn the same way in
+edge. The two-lane `nlc_coder` (route-7) is drawn the same way in
 runs/nlc_coder_route.png.
 
-**Status: release 2.2, signed off.** Both IHP blocks were laid out from
-release 2.2's RTL, revision 2 was made on that base in metal only, and
-each of the three layouts was signed off by `make signoff` and by a
-release run of the sign-off command (section "Release 2.2").
+**Status: release 2.3, signed off.** Release 2.3 lays `nlc_coder` out
+again with an antenna diode beside every SRAM input and every gate that an
+SRAM output drives (route-7), and adds the project's GDS antenna check,
+which reads the SRAMs' own layout where the sign-off command reads only
+their LEF. `nlc_coder` was signed off by `make signoff` (signoff-11) and
+by a release run (signoff-12), section "Release 2.3". `nlc_coder_l3` and
+its revision 2 keep release 2.2's RTL, layouts and sign-off (section
+"Release 2.2"), and pass the GDS antenna check as they are.
 
 ## Targets and results
 
 Both blocks are measured against the same targets, except the cell count and
 outline, which each block's locked limits give. The figures come from the
-`make signoff` runs of release 2.2: signoff-eco1-3 (revision 2, commit
-0b1fa31), signoff-l3-6 (revision 1, the base, commit b03234d) and
-signoff-8 (`nlc_coder`, commit 9fda08e), unless a row names another run.
-The release runs signoff-eco1-4, signoff-l3-7 and signoff-9 (commit
-8643939) gave the same figures in every row that the sign-off command
-measures, with the kit's main DRC rules only. The placement, insertion
-delay, edges and timing model rows come from the project's own scripts,
-which ran beside the `make signoff` runs only.
+`make signoff` runs signoff-eco1-3 (revision 2, commit 0b1fa31),
+signoff-l3-6 (revision 1, the base, commit b03234d) and signoff-11
+(`nlc_coder`, commit 1f76d3f), unless a row names another run. The
+release runs signoff-eco1-4 and signoff-l3-7 (commit 8643939) and
+signoff-12 (commit 543ac2d) gave the same figures in every row that the
+sign-off command measures, with the kit's main DRC rules only. The
+placement, insertion delay, edges, GDS antenna and timing model rows come
+from the project's own scripts.
 
 | target | specification | `nlc_coder_l3` revision 2 | `nlc_coder_l3` revision 1 | `nlc_coder` |
 |---|---|---|---|---|
@@ -56,23 +60,103 @@ which ran beside the `make signoff` runs only.
 | function, netlists | the workload passes on both netlists | gatesim 24 of 24; workload passes on revision 2's sky130 netlist | gatesim 24 of 24; workload passes on the sky130 netlist | gatesim 24 of 24; workload passes on the sky130 netlist |
 | metal-only change | [frozen]: base layers, placement, pins, outline, clock tree | 9 of 9 unchanged; 0 cells added, removed, moved or resized; 273 nets rerouted; equivalence with the patched RTL's synthesis 6 of 6 | | |
 | size | at most 64,000 cells (32,000 estimated) | 45,227 logic cells, 7,206 registers (patched synthesis) | 44,957 logic cells, 7,201 registers; 1,065 spare cells beside them | 34,042 logic cells, 6,088 registers |
-| outline | 3:2, 54% utilization | as revision 1 | core 3,090.24 x 2,060.10 um, die 3,110.40 x 2,082.78 um; 54.0% after routing | core 2,738.88 x 1,825.74 um; 53.8% after routing |
-| placement | worst setup no worse than `nlc_coder`'s | as revision 1 | **missed**: -2.357 ns against -0.130 ns (runs/route-l3-3.rst) | -0.130 ns (runs/route-6.rst) |
-| setup, slow, 5% OCV | WNS >= 0 | func +0.315 ns, shift +4.131 ns | func +0.315 ns, shift +6.506 ns | func +0.325 ns, shift +6.255 ns |
-| hold, slow and fast | >= 0 | func +0.260 / +0.072 ns; shift +0.309 / +0.079 ns | func +0.307 / +0.080 ns; shift +0.307 / +0.080 ns | func +0.323 / +0.102 ns; shift +0.323 / +0.102 ns |
+| outline | 3:2, 54% utilization | as revision 1 | core 3,090.24 x 2,060.10 um, die 3,110.40 x 2,082.78 um; 54.0% after routing | core 2,738.88 x 1,825.74 um; 54.1% after routing |
+| placement | worst setup no worse than `nlc_coder`'s | as revision 1 | **missed**: -2.357 ns against -0.130 ns (runs/route-l3-3.rst) | -0.130 ns (runs/route-7.rst) |
+| setup, slow, 5% OCV | WNS >= 0 | func +0.315 ns, shift +4.131 ns | func +0.315 ns, shift +6.506 ns | func +0.317 ns, shift +6.259 ns |
+| hold, slow and fast | >= 0 | func +0.260 / +0.072 ns; shift +0.309 / +0.079 ns | func +0.307 / +0.080 ns; shift +0.307 / +0.080 ns | func +0.248 / +0.101 ns; shift +0.248 / +0.101 ns |
 | slew, capacitance, fanout | kit and macro limits | no miss (19 of 19) | no miss (19 of 19) | no miss (19 of 19) |
 | parasitics | every loaded net extracted | 3 of 3 | 3 of 3 | 3 of 3 |
-| core insertion delay | <= 2.7 ns at slow | 1.659 to 2.145 ns, mean 1.847 ns | 1.659 to 2.145 ns, mean 1.847 ns | 1.660 to 2.313 ns, mean 2.053 ns |
-| clock tree | | clock slew 64.1 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 57.2 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 65.0 ps, skew 0.374 ns, port skew 0.242 ns |
+| core insertion delay | <= 2.7 ns at slow | 1.659 to 2.145 ns, mean 1.847 ns | 1.659 to 2.145 ns, mean 1.847 ns | 1.677 to 2.312 ns, mean 2.056 ns |
+| clock tree | | clock slew 64.1 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 57.2 ps, skew 0.463 ns, port skew 0.090 ns | clock slew 53.0 ps, skew 0.371 ns, port skew 0.240 ns |
 | edges, layers | as specified | placement check passes (on the base's placed database) | placement check passes | placement check passes |
 | static IR drop | <= 3% per rail | 0.17% (2.03 mV) worst rail | 0.17% (2.03 mV) worst rail | 0.13% (1.62 mV) worst rail |
 | antennas | no net over the ratio | 0 nets (five padded with spare gate inputs) | 0 nets | 0 nets |
+| antennas, GDS with the SRAMs' layout | no place over the ratio | 0 places (runs/antenna-l3-1.rst) | 0 places (runs/antenna-l3-1.rst) | 0 places, with 2,330 diodes at the SRAMs |
 | DRC, LVS | clean | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 | DRC 0 markers (main and extra rules, density not run), LVS 11 of 11 |
 | power | | 101.1 mW on the workload | 101.1 mW on the workload | 70.4 mW on the workload |
 | spare cells | | 84 used, 981 free | 1,065 in 71 groups (17,520 um2) | none |
 | timing models | agree with the flat block within 10 ps | 147 of 147 figures at three corners | 147 of 147 figures at three corners | 147 of 147 figures at three corners |
 
 Runs are listed in runs/runs.csv, each with its record in runs/.
+
+## Release 2.3
+
+Release 2.3 changes `nlc_coder`'s layout only. The sign-off command checks
+antennas with check_antennas, which sees an SRAM only through its LEF,
+whose figures leave out most of the macro's own wire and gates. A net into
+an SRAM can therefore pass that check and still break the ratio in the
+GDS. `nlc_coder`'s flow now puts an antenna diode beside every SRAM input
+and beside every gate that an SRAM output drives (2,330 diodes), and the
+project's GDS antenna check stands in where the command can't see
+(`make antenna-gds`, run by `make signoff`). It runs a copy of the kit's
+antenna deck on the final GDS, with the SRAMs' layout, in which a diode or
+a driver counts only on the layers from the one that joins it to the net,
+and fails on any ratio over the limit. Metal ratios over 200 and up to
+220 would be listed and stand, as the command's closing notes allow for
+this deck. `make antenna-gds-negative`, which CI runs, draws a gate that
+a long Metal2 wire joins to its driver only through Metal4: the check
+fails on it, and passes once a Metal1 diode serves the gate. The timing
+ECO now repairs slew, capacitance and fanout a second time on placement
+estimates, since the nets that its repair creates have no extracted
+parasitics (runs/signoff-10.rst).
+
+The runs:
+
+| run | block | command | commit | verdict | wall time | record |
+|---|---|---|---|---|---|---|
+| route-7 | `nlc_coder` | `make gds` | 0deb424, ECO again at 1f76d3f | 0 router violations; GDS antenna check 0 places over the ratio | route 1,844 s; mended ECO and its route 1,655 s | runs/route-7.rst |
+| signoff-10 | `nlc_coder` | `make signoff` | ce344db | SIGNOFF FAIL: capacitance at one pin (396.9 fF against 300), slew at four; own checks passed | about 2,500 s | runs/signoff-10.rst |
+| signoff-11 | `nlc_coder` | `make signoff` | 1f76d3f | SIGNOFF PASS, every own check passed | about 2,600 s | runs/signoff-11.rst |
+| signoff-12 | `nlc_coder` | `signoff run signoff/nlc_coder.toml --release` | 543ac2d | SIGNOFF PASS, 30 passed (record included) | about 1,380 s | runs/signoff-12.rst |
+| antenna-l3-1 | `nlc_coder_l3` revisions 1 and 2 | `make antenna-gds` | 0deb424, ce344db | 0 places over the ratio each | 16 and 17 minutes | runs/antenna-l3-1.rst |
+
+`nlc_coder`'s slack in ns, extracted, 5% OCV, slow / typical / fast
+(signoff-11):
+
+| block | func setup | func hold | shift setup | shift hold |
+|---|---|---|---|---|
+| `nlc_coder` | +0.317 / +2.768 / +3.772 | +0.248 / +0.160 / +0.101 | +6.259 / +7.699 / +8.514 | +0.248 / +0.160 / +0.101 |
+
+The hand-off views of `nlc_coder` were built again from route-7 with
+`make views`, and `make check-timing-model` passed 147 of 147 figures.
+`nlc_coder_l3`'s layouts were rebuilt here from their unchanged stage
+inputs, every stage giving route-l3-3's and eco1-2's slack, and the GDS
+antenna check ran on both, since their `make signoff` runs of release 2.2
+came before it.
+
+What stays open:
+
+- The sign-off command's antenna item reads an SRAM from its LEF only, so
+  the project's GDS antenna check stands in for the SRAM nets. It runs on
+  each block's final GDS in `make signoff`, 13 to 17 minutes at 4 threads.
+- `nlc_coder_l3`'s flow has no diodes at the SRAM pins. Its layouts pass
+  the GDS antenna check as routed, but a new route of the base could break
+  the ratio on a net into an SRAM, and revision 2, a metal-only change, may
+  add no diode.
+- On ordinary nets, which the router's own repair protects by the LEF's
+  rules, the GDS antenna check leaves little margin: a probe at half the
+  limit found route-7's highest ratio at 198.7 against 200, at a standard
+  cell's gate, while the highest at a gate inside an SRAM was 114.0
+  (runs/route-7.rst).
+- `nlc_coder_l3`'s placement bar is missed: -2.357 ns at placement against
+  `nlc_coder`'s -0.130 ns on the same RTL, on the same lane loop as in
+  every earlier build, from the bound register (`bias_divide.divisor`) to
+  the write data of its bank O. The tree stage's repair closes it
+  (runs/route-l3-3.rst).
+- Density rules were not run in any DRC, and the SRAMs are black boxes to
+  DRC and LVS.
+- The bench sees only the ports, so a hold of `clk_dl` lands on an edge
+  with a FIFO read behind it only while the FIFO is full, and the sky130
+  runs use a latch model of the clock gate, not the kit's
+  (runs/ports-1.rst). In revision 2's bench a second vector file of a run
+  starts after a full reset but keeps the SRAM contents of the first. The
+  loss rule's two limits around a core reset (a downlink reset just after
+  the core reset ends, and one that a core reset follows) have no bench
+  run of their own.
+- The cause of release 2.1's split extraction of one spare tie net was not
+  traced. The item passes on the new base.
+- Mutant survivors, listed with their reasons in runs/mutants-l3-1.rst and
+  runs/mutants-1.rst.
 
 ## Release 2.2
 
@@ -130,28 +214,6 @@ Slack in ns, extracted, 5% OCV, slow / typical / fast:
 | `nlc_coder_l3` revision 2 | +0.315 / +3.023 / +3.908 | +0.260 / +0.133 / +0.072 | +4.131 / +6.553 / +7.888 | +0.309 / +0.171 / +0.079 |
 | `nlc_coder_l3` revision 1 | +0.315 / +3.023 / +3.908 | +0.307 / +0.170 / +0.080 | +6.506 / +7.824 / +8.536 | +0.307 / +0.170 / +0.080 |
 | `nlc_coder` | +0.325 / +2.745 / +3.762 | +0.323 / +0.184 / +0.102 | +6.255 / +7.699 / +8.515 | +0.323 / +0.184 / +0.102 |
-
-What stays open:
-
-- `nlc_coder_l3`'s placement bar is missed: -2.357 ns at placement against
-  `nlc_coder`'s -0.130 ns on the same RTL, on the same lane loop as in
-  every earlier build, from the bound register (`bias_divide.divisor`) to
-  the write data of its bank O. The tree stage's repair closes it
-  (runs/route-l3-3.rst).
-- Density rules were not run in any DRC, and the SRAMs are black boxes to
-  DRC and LVS.
-- The bench sees only the ports, so a hold of `clk_dl` lands on an edge
-  with a FIFO read behind it only while the FIFO is full, and the sky130
-  runs use a latch model of the clock gate, not the kit's
-  (runs/ports-1.rst). In revision 2's bench a second vector file of a run
-  starts after a full reset but keeps the SRAM contents of the first. The
-  loss rule's two limits around a core reset (a downlink reset just after
-  the core reset ends, and one that a core reset follows) have no bench
-  run of their own.
-- The cause of release 2.1's split extraction of one spare tie net was not
-  traced. The item passes on the new base.
-- Mutant survivors, listed with their reasons in runs/mutants-l3-1.rst and
-  runs/mutants-1.rst.
 
 ## Release 2.0
 
@@ -252,9 +314,9 @@ lock, design, bench, coverage and mutant checks, synthesis, floorplan and
 placement with the project's floorplan and scan check, the early sign-off
 run on the placed database, the sky130 reference synthesis with the
 port-table check, the four-state reset simulation and the `downlink`
-bench run on the RTL with the sky130 wrappers, and for
-`nlc_coder_l3` also the spare check of its placed database with its
-negative test. Beside them it applies revision 2's patch to a copy and
+bench run on the RTL with the sky130 wrappers, for `nlc_coder` also
+the negative test of the GDS antenna check, and for `nlc_coder_l3` the
+spare check of its placed database with its negative test. Beside them it applies revision 2's patch to a copy and
 runs the model's tests and the lock, design and bench checks on it. Each
 log is build/ci_DESIGN.log.
 
@@ -271,6 +333,7 @@ eco/, stage scripts in flow/nlc_coder_l3_eco1/).
 | `make views` | the hand-off set in build/DESIGN/views, with its manifest |
 | `make check-timing-model` | the views' timing models against the flat block (`check-timing-model-negative`: a doctored model must fail) |
 | `make scan-flush` | shifts a pattern through every scan chain |
+| `make antenna-gds` | antenna ratios on the final GDS with the SRAMs' layout, report in build/DESIGN/reports/antenna_gds.rpt (`antenna-gds-negative`: a drawn case without a diode must fail, and pass with one) |
 | `make check` | floorplan, scan and settings check of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | lock, design, bench, coverage and mutants |
