@@ -23,9 +23,9 @@ diode names its pin in a database property. ``make antenna-gds`` runs the
 stricter deck on the final GDS, and ``make signoff`` runs it with the other
 project checks.
 
-``make gds`` at commit 0deb424, 8 threads, from the tree stage of an
-empty build folder's synthesis (synthesis, floorplan, placement and tree
-are route-6's, with the same slack). Stage times: route 1,844 s,
+``make gds`` with the stage inputs of commit 0deb424, 8 threads, from an
+empty build folder. Synthesis, floorplan, placement and tree gave
+route-6's slack. Stage times: route 1,844 s,
 extraction 17 s, ECO 69 s and its route 959 s, final 49 s. Its sign-off
 run, signoff-10, failed slew and capacitance on a net that the ECO had
 created, so the ECO now repairs slew, capacitance and fanout a second time
@@ -48,14 +48,15 @@ gates on SRAM outputs, and 10 more for pins whose net the repair on the
 routed estimate changed. The ECO added none. Legalization moved 141 of them
 more than 60 um (Manhattan) from their pins, the farthest 91.9 um: 103 at
 line bank B's inputs, 37 at the FIFO's and one at a read register of line
-bank B, where the read registers sit under the pins.
-The router's own repair added 23 diodes after global routing, as before.
+bank B, where the read registers sit under the pins. The router's own
+repair added 23 diodes after global routing.
 After the first ECO the worst setup path was a reset to a clock gate in
 lane 1 (``core_reset.stable_reg`` to
 ``lane[1].coder.coder.code_gate.gate_cell``), +0.240 ns, with the lane
 loop to bank O next at +0.317 ns. After the mended ECO the lane loop is
-the worst path, at +0.317 ns. The mended ECO's antenna rounds added 17 diodes on nine nets, and the router's checker
-ended with 0 violations.
+the worst path, at +0.317 ns. The mended ECO's antenna repair added 17
+diodes in two rounds (8 nets, then 1), and the router's checker ended
+with 0 violations.
 
 The stricter deck on the first ECO's GDS (13 minutes at 4 threads), and
 again in signoff-11 on the mended one:
